@@ -1,0 +1,30 @@
+// =============================================================================
+// fakeram_256x128.sv
+// Simulation model of the 256x128 coefficient macro
+// =============================================================================
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Read returns the old word on a write, and an idle edge leaves the output
+  // unknown as the macro's timing model does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
