@@ -1,0 +1,152 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the architecture reviews
+.. ============================================================================
+
+==========================
+Feldspar-FTI design review
+==========================
+
+1. Results
+==========
+
+The Feldspar-FTI architecture plan was reviewed before design work by working
+concrete cases through it and recomputing its budgets, and the plan was then
+corrected (Feldspar-FTI plan review, DR-1 to DR-12). A second review covered
+the resets, crossings and control added in the specification (S-1 to S-4). No
+requirement was eased. Each fault is listed below with its failing case, its
+severity, the fix and the testbench run or flow run that covers it.
+Testbench runs are named by their ``+test`` value.
+
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by       |
++=======+======================================+==========+==================================+==================+
+| DR-1  | Back-to-back segments with phases    | Serious  | Prefetch in readout cycle 0,     | backtoback,      |
+|       | 0x10 and 0x80. A prefetch tied to    |          | when the reader takes the bank.  | workload         |
+|       | the writer's descriptor loads 0x80   |          | The next register holds the      |                  |
+|       | into the next register at cycle 2 of |          | phase from cycle 2 and feeds the |                  |
+|       | the first segment, so every segment  |          | active registers by the end of   |                  |
+|       | but the last of a burst is shifted   |          | cycle 4.                         |                  |
+|       | by its successor's phase.            |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-2  | P = 2047, L = 512. The held first    | Serious  | Every window sample at a         | directed         |
+|       | word also carries x[2047] at         |          | position below 0 or at 4L and    |                  |
+|       | position 4L, and masking only a      |          | above is zero, whatever its      |                  |
+|       | neighbouring segment's samples keeps |          | source.                          |                  |
+|       | it, so the last outputs gain up to   |          |                                  |                  |
+|       | 0.64 x[P] of error.                  |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-3  | TAPS = 10, P mod 4 = 3. A window     | Serious  | Window formed from the three     | directed,        |
+|       | built from aligned groups needs a    |          | newest raw words and P mod 4,    | workload         |
+|       | fourth word for group 0, so the      |          | with C = max(floor((TAPS-1)/2),  |                  |
+|       | output comes a cycle later than for  |          | TAPS-6). The latency is 10       |                  |
+|       | P mod 4 = 0. At TAPS = 12 every      |          | cycles for every TAPS.           |                  |
+|       | pointer needs four words, and an odd |          |                                  |                  |
+|       | TAPS made C a fraction.              |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-4  | Both resets end during an indirect   | Serious  | The data registers of every      | reset_xfer       |
+|       | write to phase 37. A ring reset that |          | crossing have no reset, and the  |                  |
+|       | clears the staged word and phase     |          | handshake alone qualifies them.  |                  |
+|       | after the core has seen the request  |          |                                  |                  |
+|       | makes the core write zeros into      |          |                                  |                  |
+|       | phase 0, which no later reset        |          |                                  |                  |
+|       | repairs. A core reset during a read  |          |                                  |                  |
+|       | returns zeros marked done.           |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-5  | rst_n falls between edges 0 and 1.   | Serious  | desc_ready, seg_ready and        | reset_core,      |
+|       | The registered ready outputs were    |          | out_valid are gated by the       | reset_both       |
+|       | computed before the internal reset   |          | internal reset in every cycle in |                  |
+|       | and are still high in cycle 2, so a  |          | which it is asserted.            |                  |
+|       | word is taken at edge 3 into logic   |          |                                  |                  |
+|       | in reset and lost.                   |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-6  | A descriptor of length 0 with no     | Serious  | The writer consumes exactly the  | invalid          |
+|       | words. A writer that clamps it to 16 |          | declared 0 to 1023 words. An     |                  |
+|       | takes 16 words of the next segment,  |          | invalid descriptor's words are   |                  |
+|       | and every later segment is shifted   |          | discarded, nothing is output for |                  |
+|       | against its pointer. A length of 600 |          | it, and it is counted and        |                  |
+|       | slips 88 words the other way.        |          | flagged.                         |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-7  | At the hand count of 23,000 to       | Serious  | TAPS is set after the first      | first placement  |
+|       | 25,000 cells (about 3,300 um2), 54%  |          | synthesis and the planned size   | run, floorplan   |
+|       | and 2:1 give a core 83.4 um tall,    |          | corrected if still off. The      | check in CI      |
+|       | shorter than the 84 um macros, which |          | outline comes from the measured  |                  |
+|       | can only stand upright.              |          | cell area with a core at least   |                  |
+|       |                                      |          | 88 um tall, and the aspect ratio |                  |
+|       |                                      |          | gives way.                       |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-8  | With the products and trees in LVT   | Serious  | RVT for most of the carry-save   | Vt report, from  |
+|       | and SLVT, the other 6,000 to 9,000   |          | trees and final adders. LVT and  | the first        |
+|       | of 50,000 cells cap RVT at 12 to     |          | SLVT only for the macro read,    | placement run on |
+|       | 18%, below the 30% floor.            |          | window, Booth selection and      |                  |
+|       |                                      |          | fan-out buffers, with a budget   |                  |
+|       |                                      |          | by cell class.                   |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-9  | Window and product registers gated   | Minor    | Every clock gate is open while   | four-state reset |
+|       | by valid keep their clock stopped    |          | its domain is in reset, except   | simulation       |
+|       | through a reset, so their tags stay  |          | those of the crossing data       |                  |
+|       | unknown after reset in a four-state  |          | registers (S-1).                 |                  |
+|       | simulation.                          |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-10 | When scan_en and test_mode fall, the | Minor    | Macro chip enables are held      | scan shift       |
+|       | flops that drive the macro enables   |          | inactive while test_mode is      | simulation       |
+|       | still hold shifted data, and the     |          | high, and the coefficients are   |                  |
+|       | first functional edge writes a       |          | loaded again after a scan test.  |                  |
+|       | random word.                         |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-11 | The region widths added to 192 um in | Minor    | Widths as shares of the outline, | early sign-off   |
+|       | a 190 um core, the coefficient       |          | with the macro blocks never      | run, floorplan   |
+|       | channel came to 14.56 um, and the    |          | narrower than their macros and a | check in CI      |
+|       | strip above the macros was blocked,  |          | 16 um channel. The strip is open |                  |
+|       | although every row piece takes tap   |          | for the ring node, and the 30 um |                  |
+|       | cells, which wasted about 880 um2    |          | tap rule is checked.             |                  |
+|       | and the ring node's place.           |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-12 | With RVT registers and OCV on clock  | Minor    | Budgets restated with the        | first placement  |
+|       | and data, a cycle leaves about 718   |          | register Vt, and recomputed in   | run              |
+|       | ps of library delay, an input about  |          | the specification with the scan  |                  |
+|       | 440 ps and an output about 412 ps,   |          | flop (712, 411 and 390 ps).      |                  |
+|       | against 780, 460 and 500 ps first    |          |                                  |                  |
+|       | planned.                             |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| S-1   | A ring reset while an indirect write | Serious  | The crossing data registers have | reset_xfer       |
+|       | to phase 37 waits in the core behind |          | clock gates of their own, opened |                  |
+|       | a prefetch. With every gate open in  |          | only by their load enable.       |                  |
+|       | reset, the staged word and phase     |          |                                  |                  |
+|       | load the idle ring bus at the edge   |          |                                  |                  |
+|       | that drops the request, and in the   |          |                                  |                  |
+|       | core cycles before the core sees the |          |                                  |                  |
+|       | request fall it writes that zero     |          |                                  |                  |
+|       | word into phase 0.                   |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| S-2   | A core reset after word 100 of a     | Serious  | A core reset discards every      | reset_core       |
+|       | 512-word segment. A source that      |          | accepted descriptor and word,    |                  |
+|       | keeps its place offers the next      |          | and the source restarts with a   |                  |
+|       | descriptor with the old segment's    |          | new descriptor followed by that  |                  |
+|       | words 101 to 511 still ahead, so the |          | segment's word 0.                |                  |
+|       | new segment takes them and every     |          |                                  |                  |
+|       | later segment is misframed, with no  |          |                                  |                  |
+|       | error shown.                         |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| S-3   | An indirect read of phase 5 followed | Serious  | STATUS.busy from the command     | ring, reset_xfer |
+|       | at once by a staged write. The       |          | until the handshake has          |                  |
+|       | read's completion copies the word    |          | returned. Writes to the staged   |                  |
+|       | read over COEF_DATA0 a few ring      |          | registers and COEF_CMD are       |                  |
+|       | cycles later, so the next command    |          | refused while busy and flagged   |                  |
+|       | writes taps of phase 5 into the new  |          | in the sticky STATUS.refused,    |                  |
+|       | phase, and every frame was           |          | and the ack bit means received.  |                  |
+|       | acknowledged.                        |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| S-4   | CTRL.enable cleared with two         | Minor    | While enable is low the writer   | invalid (enable  |
+|       | descriptors queued. The plan stops   |          | takes no descriptor and          | toggling), ring  |
+|       | acceptance after the segment in      |          | desc_ready is low. Queued        |                  |
+|       | progress but does not say whether    |          | descriptors and their words wait |                  |
+|       | the queued descriptors are dropped   |          | and run after enable is set      |                  |
+|       | or run.                              |          | again, and STATUS.idle shows     |                  |
+|       |                                      |          | when the segment in progress has |                  |
+|       |                                      |          | left.                            |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+
+S-1 to S-3 are rated serious because each failing case corrupts the
+coefficient table or every later record without any error shown, as DR-4 and
+DR-6 do.

@@ -1,0 +1,123 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing Feldspar-FTI in the acquisition ASIC
+.. ============================================================================
+
+=================================
+Feldspar-FTI integration notes
+=================================
+
+1. Block
+========
+
+Feldspar-FTI is hardened once as the flat macro ``feldspar_fti`` and placed
+four times in the acquisition ASIC, one instance per input channel. Each
+instance sits in its channel's data flow between the acquisition memory
+controller and the averaging and decimation block. The ports, registers and
+ring are specified in the Feldspar-FTI interface, and the design, timing and
+floorplan in the Feldspar-FTI specification. Every figure of the delivered
+views (size, timing, power, Vt shares) is taken from the runs record, which
+names the run that produced it.
+
+2. Pins and placement
+=====================
+
+The pins are grouped by edge as below. Their exact positions are in the LEF
+abstract.
+
+=========  ==================================================================
+Edge       Pins
+=========  ==================================================================
+West       ``desc_*`` and ``seg_*``, facing the memory controller
+East       ``out_*``, facing the averaging and decimation block
+North      ``ring_*``, ``ring_clk`` and ``ring_rst_n`` above the coefficient
+           block, then ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+           ``scan_in`` and ``scan_out`` above the datapath
+=========  ==================================================================
+
+Each instance is placed in R0, so that its west edge faces the memory
+controller, with its die origin on the ASIC's bump grid as the specification,
+section 12, assumes. The block routes signals on M1 to M7 and uses M8 and M9
+for its power mesh, with its supply pins on M9. The top must keep its own
+wires off M8 and M9 over the block.
+
+3. Clocks
+=========
+
+``clk`` runs at 941 ps and ``ring_clk`` at 10 ns, with no phase relation
+between them. In scan shift both run at 10 ns. The Liberty views give the
+clock insertion delay of each clock pin, and the top balances its tree to
+them. The ring ports have 4 ns in and 4 ns out against ``ring_clk``, so one
+instance's ``ring_out_*`` can drive the next instance's ``ring_in_*``
+directly.
+
+4. Resets and enable
+====================
+
+Both resets are active low and asynchronous at the pins. At power-up the top
+must:
+
+1. start both clocks,
+2. hold ``rst_n`` low for at least 4 ``clk`` cycles and ``ring_rst_n`` low for
+   at least 4 ``ring_clk`` cycles, in any order and overlapping or not,
+3. release both resets and load the coefficient table (section 5),
+4. set ``CTRL.enable``, after which ``desc_ready`` rises and the memory
+   controller can send descriptors.
+
+A core reset later in operation discards every accepted descriptor and word.
+The memory controller must then abandon its outstanding segments for that
+channel and resume with a new descriptor, so its channel is best reset
+together with ``rst_n``. A ring reset clears ``CTRL.enable``, which must be
+written again. After a scan test the SRAM contents are undefined, so both
+resets are applied and the coefficients loaded again. The coefficient table
+survives every functional reset.
+
+5. Coefficient loading
+======================
+
+The table holds ``TAPS`` 12-bit coefficients (Q1.10) for each of 256 phases,
+and every instance is loaded over the ring. For each phase the host writes
+the taps into ``COEF_DATA0`` onwards, writes the phase into ``COEF_CMD`` with
+bit 8 clear, and reads ``STATUS`` until busy is clear. At ``TAPS`` = 10 that is
+five data writes, one command and a wait for busy, so a full table takes
+about 36 us per instance. Writes made while busy are refused and
+flagged in ``STATUS.refused``, which the host should check once after loading.
+The table can be read back with bit 8 of ``COEF_CMD`` set.
+
+6. Output alignment
+===================
+
+The four channel outputs merge sample-aligned downstream. Every instance has
+the same latency, 10 cycles from the first read of a segment's record to its
+first output group, and that read follows from the transfers at the instance's
+own ports. Segments presented to the four instances in the same cycles
+therefore leave in the same cycles.
+
+7. Power and test
+=================
+
+The static drop limit of 2% per rail covers the drop from the bumps to the
+cell rails. The drop in the package and in the ASIC above the bumps is the top
+level's own share. Each instance has nine scan chains, chains 0 to 7 on
+``clk`` and chain 8 on ``ring_clk``, which invert at every flop. Their lengths
+are in the runs record.
+
+8. Hand-off views
+=================
+
+The Makefile builds the views below from a clean checkout (``make views``).
+
+==================  ========================================================
+View                Content
+==================  ========================================================
+GDS                 Merged layout of the standard cells. The SRAM macros are
+                    references to cells without layout, because the kit
+                    supplies none.
+LEF                 Abstract with pins and obstructions for the top's router
+Liberty             Timing view for each corner (SS and FF), written from
+                    constraints without driving cells
+Netlist             Final Verilog netlist, scan chains stitched
+SPEF                Parasitics of the final layout for each corner
+SDC                 Functional constraints as signed off
+Vt report           Vt shares by cell count and by area
+==================  ========================================================

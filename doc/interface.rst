@@ -1,0 +1,417 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and ring of Feldspar-FTI
+.. ============================================================================
+
+======================
+Feldspar-FTI interface
+======================
+
+1. Ports
+========
+
+Feldspar-FTI takes segments and their descriptors from the acquisition memory
+controller on its west edge and delivers interpolated samples to the averaging
+and decimation block on its east edge. It is controlled over a daisy-chained
+register ring on its north edge. The data formats, the arithmetic, the cycle
+plan and the resets are given in the Feldspar-FTI specification. The ports are
+listed below by edge.
+
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| Edge  | Port                       | Dir | Width    | Clock    | Function                       |
++=======+============================+=====+==========+==========+================================+
+| West  | ``desc_valid``             | in  | 1        | clk      | Descriptor offered             |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| West  | ``desc_ready``             | out | 1        | clk      | Descriptor taken when high     |
+|       |                            |     |          |          | with ``desc_valid``            |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| West  | ``desc_data``              | in  | 32       | clk      | Descriptor (Feldspar-FTI       |
+|       |                            |     |          |          | specification, section 3.1)    |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| West  | ``seg_valid``              | in  | 1        | clk      | Segment word offered           |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| West  | ``seg_ready``              | out | 1        | clk      | Word taken when high with      |
+|       |                            |     |          |          | ``seg_valid``                  |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| West  | ``seg_data``               | in  | 32       | clk      | Four samples (specification,   |
+|       |                            |     |          |          | section 3.2)                   |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| East  | ``out_valid``              | out | 1        | clk      | Output group valid             |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| East  | ``out_start``              | out | 1        | clk      | First group of a segment       |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| East  | ``out_end``                | out | 1        | clk      | Last group of a segment        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| East  | ``out_data``               | out | 48       | clk      | Four 12-bit samples            |
+|       |                            |     |          |          | (specification, section 3.3)   |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``clk``                    | in  | 1        |          | Core clock, 941 ps             |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_clk``               | in  | 1        |          | Ring clock, 10 ns,             |
+|       |                            |     |          |          | asynchronous to ``clk``        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``rst_n``                  | in  | 1        |          | Core reset, active low,        |
+|       |                            |     |          |          | asynchronous at the pin        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_rst_n``             | in  | 1        |          | Ring reset, active low,        |
+|       |                            |     |          |          | asynchronous at the pin        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_in_valid``,         | in  | 1 each   | ring_clk | Frame from the previous node   |
+|       | ``ring_in_write``,         |     |          |          |                                |
+|       | ``ring_in_ack``            |     |          |          |                                |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_in_hop``,           | in  | 4, 8, 32 | ring_clk | Frame from the previous node   |
+|       | ``ring_in_addr``,          |     |          |          |                                |
+|       | ``ring_in_data``           |     |          |          |                                |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_out_valid``,        | out | 1 each   | ring_clk | Frame to the next node         |
+|       | ``ring_out_write``,        |     |          |          |                                |
+|       | ``ring_out_ack``           |     |          |          |                                |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``ring_out_hop``,          | out | 4, 8, 32 | ring_clk | Frame to the next node         |
+|       | ``ring_out_addr``,         |     |          |          |                                |
+|       | ``ring_out_data``          |     |          |          |                                |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``test_mode``              | in  | 1        |          | Test mode                      |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``scan_en``                | in  | 1        |          | Scan shift enable, also the    |
+|       |                            |     |          |          | test enable of every clock     |
+|       |                            |     |          |          | gate                           |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``scan_in``                | in  | 9        |          | Chain k enters at bit k        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+| North | ``scan_out``               | out | 9        |          | Chain k leaves at bit k        |
++-------+----------------------------+-----+----------+----------+--------------------------------+
+
+Every input other than the clocks, resets and test controls is registered at
+the block edge before any logic, and every output comes from a register.
+``desc_ready``, ``seg_ready`` and ``out_valid`` are also gated by the core's
+internal reset. The port budgets below count from the mean clock arrival at
+the registers. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+10 fF.
+
+================  ==========  =============  ==============
+Ports             Clock       Input delay    Output delay
+================  ==========  =============  ==============
+``desc_*``        clk         425 ps         425 ps
+``seg_*``         clk         425 ps         425 ps
+``out_*``         clk                        375 ps
+``ring_in_*``     ring_clk    4 ns
+``ring_out_*``    ring_clk                   4 ns
+All, shift mode   10 ns       4 ns           4 ns
+================  ==========  =============  ==============
+
+2. Transfers at the ports
+=========================
+
+2.1 Descriptor and segment channels
+-----------------------------------
+
+A transfer takes place when valid and ready are both high in one cycle, as
+the specification, section 5.1, counts it. ``desc_ready`` and ``seg_ready``
+come from registers and never depend on a valid input of the same cycle. The
+source may raise or withdraw valid and change its data in any cycle, since
+only transfer cycles count.
+
+The block holds up to three accepted descriptors, one in the writer and two in
+the queue. ``desc_ready`` is high in a cycle when the core is out of reset,
+the core's copy of ``CTRL.enable`` is set, and the queue has room for a
+descriptor at the end of that cycle.
+
+``seg_ready`` is low in every cycle in which the core is in reset or the
+writer holds no descriptor with words still to take. For a valid descriptor it
+is also low while no bank is free for the next word (Feldspar-FTI
+specification, section 5.3). The words of an invalid descriptor wait for no
+bank. The first word of a segment can be transferred at the earliest two
+cycles after its descriptor. With the next descriptor already in the queue and
+a bank free, ``seg_ready`` stays high across the boundary and the next
+segment's first word is taken in the cycle after the last word of the current
+one. Steady back-to-back 512-word traffic therefore has no input bubble.
+
+2.2 Output
+----------
+
+The output has no backpressure, so the sink must take a group in every cycle
+in which ``out_valid`` is high. The groups of a segment leave in L
+consecutive cycles. ``out_start`` is high with group 0 and ``out_end`` with
+group L-1, never in the same cycle because L is at least 16. In every cycle
+in which ``out_valid`` is low, ``out_data`` is zero and both markers are low.
+The cycle of ``out_start`` is fixed by the specification, section 5.4.
+
+2.3 Ring
+--------
+
+The ring carries one frame in every ``ring_clk`` cycle and has no flow
+control. A frame on ``ring_in`` in ring cycle m leaves on ``ring_out`` in
+cycle m+1. The fields of a frame are listed below.
+
+=========  =====  =========================================================
+Field      Width  Meaning
+=========  =====  =========================================================
+valid      1      A frame is present
+write      1      1 for a write, 0 for a read
+ack        1      Set by the node that executed the frame
+hop        4      Nodes still to pass before the target node
+addr       8      Register word address
+data       32     Write data, or the read value on the way back
+=========  =====  =========================================================
+
+Each node treats an incoming frame as below.
+
++--------------------------+------------------------------------------------------+
+| Incoming frame           | Outgoing frame, one ring cycle later                 |
++==========================+======================================================+
+| valid = 0                | Every field zero                                     |
++--------------------------+------------------------------------------------------+
+| valid, ack = 0, hop = 0  | Executed here. ack = 1, hop = 0, write and addr      |
+|                          | unchanged, data is the read value for a read and the |
+|                          | frame's own data for a write                         |
++--------------------------+------------------------------------------------------+
+| valid, ack = 0, hop > 0  | Forwarded with hop - 1, other fields unchanged       |
++--------------------------+------------------------------------------------------+
+| valid, ack = 1           | Forwarded unchanged                                  |
++--------------------------+------------------------------------------------------+
+| Any, in ring reset       | Every field zero, and the frame is dropped           |
++--------------------------+------------------------------------------------------+
+
+A frame executed in cycle m reads the register as it is during cycle m, and a
+write takes effect at edge m+1. Frames are executed in order of arrival, so a
+read in the frame after a write returns the written value. The host addresses
+the node n places down the ring with hop = n.
+
+3. Registers
+============
+
+The registers are 32 bits wide at word addresses on the ring and live in the
+``ring_clk`` domain. They are listed below. An unmapped address reads as zero
+and ignores writes, and its frames are still acknowledged. Bits not listed
+read as zero and ignore writes.
+
++---------+-------------+--------+----------+----------------------------------------------+
+| Addr    | Name        | Access | Reset    | Fields                                       |
++=========+=============+========+==========+==============================================+
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x01,   |
+|         |             |        |          | bits 7:0 ``TAPS`` (0x4654_010A at ``TAPS`` = |
+|         |             |        |          | 10)                                          |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x01    | CTRL        | RW     | 0        | Bit 0 enable. The writer takes descriptors   |
+|         |             |        |          | only while it is set                         |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x02    | STATUS      | mixed  | 0        | Error, refused, busy and idle bits, below    |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x03    | SEG_COUNT   | RO     | 0        | Bits 15:0 count the segments output, at      |
+|         |             |        |          | ``out_end``, and wrap                        |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x04    | ERR_COUNT   | RO     | 0        | Bits 15:0 count the invalid descriptors      |
+|         |             |        |          | taken by the writer, and wrap                |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x08 to | COEF_DATA0  | RW     | none     | Staged or read phase word, register m        |
+| 0x0F    | to          |        |          | holding bits 32m+31:32m                      |
+|         | COEF_DATA7  |        |          |                                              |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x10    | COEF_CMD    | RW     | none     | Bits 7:0 phase, bit 8 read (1) or write (0). |
+|         |             |        |          | A write starts an access, and a read returns |
+|         |             |        |          | the last accepted command                    |
++---------+-------------+--------+----------+----------------------------------------------+
+
+The fields of ``STATUS`` are given below. A sticky bit is cleared by writing 1
+to it, and a set in the same ring cycle as the clear wins.
+
++------+------------------------------------------------+----------------------------+
+| Bit  | Meaning                                        | Access                     |
++======+================================================+============================+
+| 0    | Length error in a descriptor taken by the      | Sticky, write 1 to clear   |
+|      | writer                                         |                            |
++------+------------------------------------------------+----------------------------+
+| 1    | Pointer error in a descriptor taken by the     | Sticky, write 1 to clear   |
+|      | writer                                         |                            |
++------+------------------------------------------------+----------------------------+
+| 2    | Reserved error in a descriptor taken by the    | Sticky, write 1 to clear   |
+|      | writer                                         |                            |
++------+------------------------------------------------+----------------------------+
+| 3    | Refused, a write to ``COEF_DATA0`` to          | Sticky, write 1 to clear   |
+|      | ``COEF_DATA7`` or ``COEF_CMD`` while busy      |                            |
++------+------------------------------------------------+----------------------------+
+| 8    | Busy, an indirect access is in progress        | Read only, live            |
++------+------------------------------------------------+----------------------------+
+| 9    | Idle, from the snapshot                        | Read only, reads 0 after a |
+|      |                                                | ring reset until the first |
+|      |                                                | snapshot                   |
++------+------------------------------------------------+----------------------------+
+
+A staged or read phase word occupies ``COEF_DATA0`` to ``COEF_DATA7``, in which
+register m holds bits 32m+31:32m of the word. Register m thus holds tap 2m in
+bits 11:0 and tap 2m+1 in bits 27:16, for taps below ``TAPS``. A tap reads back
+as its 12-bit value, not sign-extended. At ``TAPS`` = 10 the taps occupy the
+registers below, and the rest read as zero.
+
+=============  ==============  ==============
+Register       Bits 27:16      Bits 11:0
+=============  ==============  ==============
+COEF_DATA0     Tap 1           Tap 0
+COEF_DATA1     Tap 3           Tap 2
+COEF_DATA2     Tap 5           Tap 4
+COEF_DATA3     Tap 7           Tap 6
+COEF_DATA4     Tap 9           Tap 8
+=============  ==============  ==============
+
+4. Indirect coefficient access
+==============================
+
+A phase word is written by writing the taps into ``COEF_DATA0`` onwards and
+then the phase into ``COEF_CMD`` with bit 8 clear. A phase word is read by
+writing the phase into ``COEF_CMD`` with bit 8 set, waiting for
+``STATUS.busy`` to clear, and reading ``COEF_DATA0`` onwards. A write writes
+the whole 256-bit word into both coefficient macros, with zeros in every bit
+that holds no tap.
+
+``STATUS.busy`` is set at the edge that takes the ``COEF_CMD`` write and
+cleared once the four-phase handshake with the core has fully returned. With
+the core out of reset it clears within 8 ring cycles. At the end of a read,
+``COEF_DATA0`` to ``COEF_DATA7`` take the word read before ``STATUS.busy``
+clears. While ``STATUS.busy`` is set, writes to ``COEF_DATA0`` to
+``COEF_DATA7`` and ``COEF_CMD`` are refused. A refused write is not executed
+and sets ``STATUS.refused``, but its frame is still acknowledged, because the
+ack bit means that the frame was received. Reads of every register and writes
+to the other registers work as usual while busy. ``COEF_DATA0`` to
+``COEF_DATA7`` and ``COEF_CMD`` have no reset, so they are undefined after
+power-up until written.
+
+5. Status snapshot
+==================
+
+``SEG_COUNT``, ``ERR_COUNT``, ``STATUS.idle`` and the error bits of ``STATUS``
+come from the core through a free-running snapshot. The core captures its two
+counts, its error flags and idle together in one core cycle, and the ring
+copies them into a shadow, ORs the flags into the sticky bits, and requests
+the next capture. A read therefore returns a value at most 12 ring cycles old,
+and never a mix of two captures. The core sets an error flag when the writer
+takes an invalid descriptor and clears it when it is captured. A flag set in
+the capture cycle itself stays set for the next capture.
+
+The core is idle when the writer holds no segment, neither bank holds a record
+that is full or being read, and no valid group is in the interpolator or the
+output stage. The queue may still hold descriptors.
+
+6. Resets at the ports
+======================
+
+The reset timing and the minimum lengths are given in the specification,
+section 8. While the core's internal reset is asserted, ``desc_ready``,
+``seg_ready`` and ``out_valid`` are low in every cycle, so no descriptor or
+word is taken, ``out_data`` is zero and the markers are low. After the
+release, ``desc_ready`` rises within three cycles when ``CTRL.enable`` is set,
+and ``seg_ready`` stays low until the writer holds a descriptor. While the
+ring's internal reset is asserted, every ``ring_out`` field is zero and frames
+on ``ring_in`` are dropped. The first frame after the release is handled as
+usual.
+
+7. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is given
+below, or the order is stated to be free.
+
++--------------------------------+--------------------------------------------------+
+| Case                           | Outcome                                          |
++================================+==================================================+
+| Indirect write and prefetch in | The prefetch reads the macros and the write      |
+| one core cycle                 | takes the next cycle without a prefetch. A       |
+|                                | segment whose cycle 0 comes before the edge that |
+|                                | takes the ``COEF_CMD`` write uses the old word,  |
+|                                | and one whose cycle 0 comes after a ``STATUS``   |
+|                                | read has returned busy = 0 uses the new word.    |
+|                                | For a segment in between the order is free.      |
+|                                | Every group and lane of one segment uses the     |
+|                                | same word                                        |
++--------------------------------+--------------------------------------------------+
+| Indirect read and prefetch in  | The prefetch goes first and the read takes the   |
+| one core cycle                 | next cycle without a prefetch                    |
++--------------------------------+--------------------------------------------------+
+| A command while another access | Refused. Only one indirect access is in progress |
+| is busy, read against write or | at a time, and ``STATUS.refused`` is set         |
+| any other pair                 |                                                  |
++--------------------------------+--------------------------------------------------+
+| Write to ``COEF_DATA0`` to     | Refused. At the end of the read the registers    |
+| ``COEF_DATA7`` during an       | take the word read                               |
+| indirect read                  |                                                  |
++--------------------------------+--------------------------------------------------+
+| Read of ``COEF_DATA0`` to      | Returns the registers as they are at that ring   |
+| ``COEF_DATA7`` while busy      | edge. During a read access they change once, to  |
+|                                | the word read                                    |
++--------------------------------+--------------------------------------------------+
+| Descriptor and its first word  | The word waits. ``seg_ready`` is low until the   |
+| offered in the same cycle      | writer holds the descriptor, at the earliest two |
+|                                | cycles after the descriptor's transfer           |
++--------------------------------+--------------------------------------------------+
+| ``CTRL.enable`` cleared in     | The segment being written completes and is       |
+| mid-segment                    | output as usual. The writer takes no further     |
+|                                | descriptor and ``desc_ready`` is low. Queued     |
+|                                | descriptors, and their words, wait and run in    |
+|                                | order after enable is set again. ``STATUS.idle`` |
+|                                | reads 1 once the segment has left                |
++--------------------------------+--------------------------------------------------+
+| ``CTRL.enable`` cleared while  | The order is free within the three core cycles   |
+| the writer takes a descriptor  | that enable takes to cross. A descriptor taken   |
+|                                | before the cleared enable arrives runs, and      |
+|                                | every other one waits in the queue               |
++--------------------------------+--------------------------------------------------+
+| Counter read while it counts   | Returns a count at most 12 ring cycles old. An   |
+|                                | ``out_end`` or an invalid descriptor in the      |
+|                                | capture cycle is counted in this capture or the  |
+|                                | next, and the order is free                      |
++--------------------------------+--------------------------------------------------+
+| Sticky bit set and cleared in  | The set wins and the bit stays set               |
+| one ring cycle                 |                                                  |
++--------------------------------+--------------------------------------------------+
+| Core error flag set in the     | It stays set and reaches ``STATUS`` with the     |
+| capture cycle                  | next capture                                     |
++--------------------------------+--------------------------------------------------+
+| Two frames for this node in    | Executed in order, one in each cycle             |
+| consecutive ring cycles        |                                                  |
++--------------------------------+--------------------------------------------------+
+| Ring frame during a ring reset | Dropped. Every ``ring_out`` field is zero while  |
+|                                | the ring's internal reset is asserted            |
++--------------------------------+--------------------------------------------------+
+| Ring frame in the first cycle  | Handled as usual, with ``CTRL`` and the sticky   |
+| after a ring reset             | bits at zero and ``COEF_DATA0`` to               |
+|                                | ``COEF_DATA7`` and ``COEF_CMD`` unchanged        |
++--------------------------------+--------------------------------------------------+
+| Core reset in mid-segment      | Every accepted descriptor and word is discarded, |
+|                                | the records in both banks are dropped and the    |
+|                                | pipeline is emptied. The output stops in the     |
+|                                | first reset cycle, without ``out_end``, and the  |
+|                                | segment is not counted. The source must resume   |
+|                                | with a new descriptor followed by that segment's |
+|                                | word 0. ``SEG_COUNT`` and ``ERR_COUNT`` read 0   |
+|                                | after the next snapshot. The coefficient table   |
+|                                | is kept                                          |
++--------------------------------+--------------------------------------------------+
+| Descriptor or word offered in  | Taken only once its ready is high.               |
+| the first cycle after a core   | ``desc_ready`` rises within three cycles of the  |
+| reset                          | release when ``CTRL.enable`` is set, and         |
+|                                | ``seg_ready`` waits for a descriptor             |
++--------------------------------+--------------------------------------------------+
+| Core reset during an indirect  | The write is done once or twice with the same    |
+| write                          | data. Busy stays set while the core is in reset, |
+|                                | and the write completes after the release        |
++--------------------------------+--------------------------------------------------+
+| Core reset during an indirect  | The read is done once or twice. Busy stays set   |
+| read                           | while the core is in reset, and ``COEF_DATA0``   |
+|                                | to ``COEF_DATA7`` take the word of the commanded |
+|                                | phase                                            |
++--------------------------------+--------------------------------------------------+
+| Ring reset, alone or with the  | An access that has not yet reached the macros    |
+| core reset, during an indirect | may be cancelled, and busy reads 0 after the     |
+| access                         | reset. The commanded phase then holds its old or |
+|                                | its new word, and no other phase changes. After  |
+|                                | a cancelled read, ``COEF_DATA0`` to              |
+|                                | ``COEF_DATA7`` keep their previous content. The  |
+|                                | host repeats the access                          |
++--------------------------------+--------------------------------------------------+
+| Ring reset alone during        | ``CTRL.enable`` is cleared, so the writer takes  |
+| traffic                        | no new descriptor after the segment in progress, |
+|                                | which is output as usual. ``SEG_COUNT``,         |
+|                                | ``ERR_COUNT`` and ``STATUS.idle`` read 0 until   |
+|                                | the next snapshot, then the core's values        |
++--------------------------------+--------------------------------------------------+

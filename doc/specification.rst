@@ -1,0 +1,721 @@
+.. ============================================================================
+.. specification.rst
+.. Specification of the Feldspar-FTI readout engine
+.. ============================================================================
+
+==========================
+Feldspar-FTI specification
+==========================
+
+1. Design
+=========
+
+Feldspar-FTI is the fine-trigger interpolating readout engine of one
+oscilloscope channel. It is hardened once as the ASAP7 macro ``feldspar_fti``
+and placed four times in the acquisition ASIC, one instance per input channel.
+Each acquired segment is stored in one of two ping-pong record banks, read back
+from its coarse trigger pointer, and shifted by its fractional trigger phase in
+a four-lane polyphase FIR, so that the records of all segments overlay exactly.
+Four 8-bit samples enter and four 12-bit samples leave in every cycle of the
+941 ps core clock (4.25 GS/s). A register ring on its own 100 MHz clock carries
+control, status and the coefficient table. The ports and registers are
+specified in the Feldspar-FTI interface.
+
+The units are listed below in the order of the data flow, west to east.
+
++--------------------------+------------------------------------------------------+
+| Unit                     | Function                                             |
++==========================+======================================================+
+| Descriptor queue         | Holds two descriptors ahead of the writer and checks |
+|                          | their fields.                                        |
++--------------------------+------------------------------------------------------+
+| Record writer            | Takes a descriptor and exactly its declared number   |
+|                          | of words, and writes a valid segment into the bank   |
+|                          | that it owns.                                        |
++--------------------------+------------------------------------------------------+
+| Record store             | Two banks of two 256x32 macros each.                 |
+|                          | ``u_bank{b}_lo`` holds words 0 to 255 of bank b and  |
+|                          | ``u_bank{b}_hi`` words 256 to 511.                   |
++--------------------------+------------------------------------------------------+
+| Readout sequencer        | Hands each full bank to the reader and starts its    |
+|                          | read and its coefficient prefetch.                   |
++--------------------------+------------------------------------------------------+
+| Unroller                 | Reads the bank from the pointer with wrap, keeps the |
+|                          | first word, and forms each group's window with       |
+|                          | position tags, zero padding and Booth digits.        |
++--------------------------+------------------------------------------------------+
+| Coefficient store        | Two 256x128 macros (``u_coef_lo``, ``u_coef_hi``),   |
+|                          | the prefetch, the next and active registers and the  |
+|                          | indirect access.                                     |
++--------------------------+------------------------------------------------------+
+| Interpolator             | Four lanes of ``TAPS`` products, each with one       |
+|                          | carry-save tree, a final adder, rounding and         |
+|                          | saturation.                                          |
++--------------------------+------------------------------------------------------+
+| Output stage             | Output registers with valid and segment markers.     |
+|                          | There is no backpressure.                            |
++--------------------------+------------------------------------------------------+
+| Ring node and registers  | Frame forwarding, the register file and the ring     |
+|                          | side of the indirect coefficient access, on          |
+|                          | ``ring_clk``.                                        |
++--------------------------+------------------------------------------------------+
+| Crossings                | Enable, coefficient access and status snapshot       |
+|                          | between ``ring_clk`` and ``clk``.                    |
++--------------------------+------------------------------------------------------+
+
+2. Parameters
+=============
+
+``TAPS``, the number of taps per phase, is the only sizing parameter. It is 10
+until the first synthesis sets it within 8 to 12 (section 14). The centre tap
+is C = max(floor((TAPS - 1) / 2), TAPS - 6), which keeps the look-ahead
+TAPS - 1 - C at five samples or fewer. The table below gives the derived
+values for each allowed ``TAPS``.
+
+====  ===  ==========  ==================  =================
+TAPS   C   Look-ahead  Window of a group   Latency (cycles)
+====  ===  ==========  ==================  =================
+8      3   4           11                  10
+9      4   4           12                  10
+10     4   5           13                  10
+11     5   5           14                  10
+12     6   5           15                  10
+====  ===  ==========  ==================  =================
+
+3. Data formats
+===============
+
+3.1 Descriptor
+--------------
+
+Every segment is preceded by one 32-bit descriptor, whose fields are listed
+below.
+
+=======  ========  ==========================================================
+Bits     Field     Meaning
+=======  ========  ==========================================================
+10:0     P         Coarse trigger pointer, a sample index
+18:11    phase     Fractional trigger phase in 1/256 sample, also the
+                   coefficient address
+28:19    L         Length in words, 0 to 1023 as declared
+31:29    reserved  Must be zero
+=======  ========  ==========================================================
+
+A descriptor is valid when 16 <= L <= 512, P < 4L and the reserved bits are
+zero. Each failed check is an error of its own kind, and one descriptor can
+carry several.
+
+============  ==============================================================
+Error         Condition
+============  ==============================================================
+Length        L below 16 or above 512
+Pointer       P >= 4L, checked whatever L is (so L = 0 always has it)
+Reserved      Any of bits 31:29 set
+============  ==============================================================
+
+3.2 Segment words and record order
+----------------------------------
+
+Word n of a segment carries the samples x[4n] to x[4n+3], sample m in bits
+8m+7:8m, each an 8-bit two's complement value in ADC LSB. The record is the
+segment rotated to its trigger and padded with zeros::
+
+    r[j] = x[(P + j) mod 4L]    for 0 <= j < 4L
+    r[j] = 0                    for j < 0 and for j >= 4L
+
+The record therefore starts at the coarse pointer and wraps at the segment end.
+Every window sample whose position j lies outside 0 to 4L - 1 is forced to
+zero, whichever word or segment it came from. This matters at the end of a
+record, where the held first word also carries samples at positions 4L and
+above. Zero padding is used rather than circular extension, because circular
+extension needs extra reads and would break the rate of section 5.5.
+
+3.3 Output
+----------
+
+Output group g (0 <= g < L) carries y[4g] to y[4g+3], with y[4g+l] in
+``out_data[12l+11:12l]``. Each sample is 12-bit two's complement with four
+fraction bits, so its LSB is 1/16 of the ADC LSB and its range is -128.0 to
+127.9375.
+
+4. Arithmetic
+=============
+
+Output sample i of a segment, for 0 <= i < 4L, is the exact sum::
+
+    y[i] = sum over k = 0 .. TAPS-1 of  h[k] * r[i + k - C]
+
+where h[k] is tap k of the segment's phase, a 12-bit two's complement value
+with ten fraction bits (Q1.10, so 1024 is unity). With a unit coefficient at
+tap C, y[i] equals r[i]. The widths below keep every product and sum exact.
+
+================  ===========================  ===============================
+Quantity          Format                       Range
+================  ===========================  ===============================
+Sample x          8 bits, integer              -128 to 127
+Coefficient h     12 bits, 10 fraction bits    -2048 to 2047 (-2.0 to 1.999)
+Product           20 bits, 10 fraction bits    -262,016 to 262,144
+Sum s             24 bits, 10 fraction bits    magnitude at most 12 x 2^18
+Output            12 bits, 4 fraction bits     -2048 to 2047
+================  ===========================  ===============================
+
+The sum of twelve products stays below 2^22 in magnitude, so 23 bits would
+hold it and the 24-bit sum can never wrap. The sum loses six bits with
+rounding half to even, and the result saturates::
+
+    q   = floor(s / 64)
+    rem = s - 64 q                      (0 to 63)
+    q   = q + 1   if rem > 32, or if rem = 32 and q is odd
+    y   = min(max(q, -2048), 2047)
+
+Each window sample is Booth radix-4 recoded once in the window stage into four
+digits of -2 to 2. A digit selects 0, h or 2h of its tap and negates it by
+inversion with a carry into the tree. The coefficients and their doubles are
+formed once per segment in the coefficient registers, so no adder lies between
+a coefficient register and its multipliers. The products of one lane are
+summed in one carry-save tree with a single carry-propagate adder.
+
+The worked example below uses ``TAPS`` = 10 (C = 4) and a phase whose only
+non-zero taps are h[4] = 768 (0.75) and h[5] = 288 (0.28125), so that
+y[i] = 768 r[i] + 288 r[i+1]. In the coefficient registers this phase is
+written as ``COEF_DATA2`` = 0x0120_0300. The record starts with
+r[0] to r[4] = 5, -3, -1, 127, 126.
+
+=====  ========  ========  =========  ===================  ======  ===========
+Lane   s         s / 64    rem        Rule                 y       out_data
+=====  ========  ========  =========  ===================  ======  ===========
+0      2,976     46.5      32         tie, 46 is even      46      0x02E
+1      -2,592    -40.5     32         tie, -41 is odd      -40     0xFD8
+2      35,808    559.5     32         tie, 559 is odd      560     0x230
+3      133,824   2,091     0          saturated            2047    0x7FF
+=====  ========  ========  =========  ===================  ======  ===========
+
+Group 0 thus leaves as ``out_data`` = 0x7FF_230_FD8_02E, which reads as
+2.875, -2.5, 35.0 and 127.9375 ADC LSB against exact values of 2.906, -2.531,
+34.969 and 130.688.
+
+5. Sequence and latency
+=======================
+
+5.1 Cycles
+----------
+
+Cycle n is the period that follows rising edge n of ``clk``. A transfer in
+cycle n has valid and ready both high during cycle n and is taken at edge n+1.
+
+5.2 Record writer
+-----------------
+
+The writer takes one descriptor from the queue while ``CTRL.enable`` is set
+and then accepts exactly L words, L as declared. A valid segment is written
+into the bank that the writer owns, word w at word address w, so bank word w
+lives in ``u_bank{b}_lo`` for w < 256 and in ``u_bank{b}_hi`` otherwise, at
+address w mod 256. A word transferred in cycle t is written at the macro in
+cycle t+2 (address presented in cycle t+2, taken at edge t+3). Valid segments
+use the two banks in turn.
+
+The words of an invalid descriptor are consumed and discarded. No bank is used
+and nothing is output for it. The error is counted in ``ERR_COUNT`` and flagged
+in ``STATUS`` when the writer takes the descriptor, and the next segment is
+framed correctly because the declared number of words was consumed. A
+descriptor of length 0 consumes no word.
+
+5.3 Bank hand-over and readout start
+------------------------------------
+
+Let the last word of the n-th valid segment be transferred in cycle E(n). Its
+bank is full after edge E(n)+3 and passes to the readout sequencer, which
+starts it as soon as the reader has issued the last read of the previous
+segment. Readout cycle 0 of the segment, in which the first read address is
+presented at the record macro and the prefetch address at the coefficient
+macros, is therefore::
+
+    cycle0(n) = max(E(n) + 3, cycle0(n-1) + L(n-1))
+
+The first term alone applies to the first valid segment after a core reset.
+The sequencer sends its start pulses to the unroller and the coefficient store
+in cycle cycle0 - 1. A bank is free for the writer from cycle cycle0 + L of
+the segment that it held, the cycle after the reader's last address to it.
+Since a word is written two cycles after its transfer, the first word of a
+segment for that bank can be transferred from cycle cycle0 + L - 2.
+
+5.4 Cycle plan
+--------------
+
+The unroller reads exactly L words in L cycles. It starts at word floor(P/4),
+wraps from word L-1 to word 0, and keeps the first word for the record's end.
+The plan below follows group 0 of a segment. Group g passes every stage g
+cycles later, one group per cycle.
+
+=====  =====================================  ================================
+Cycle  Record path                            Coefficient path
+=====  =====================================  ================================
+0      Address of word floor(P/4) at the      Prefetch address (the phase) at
+       bank macro                             both coefficient macros
+1      Address of the second word             Phase word at the macro outputs
+2      Address of the third word, first       Next register holds the phase
+       word in the read register              word from cycle 2
+3, 4   Second and third words in the read
+       register
+5      Window of group 0 registered, with     Active registers (one copy per
+       Booth digits and position tags         lane) hold the phase word for
+                                              the products of group 0
+6, 7   Partial products selected and
+       compressed
+8, 9   Carry-save tree and final adder
+10     Group 0, rounded and saturated, on
+       ``out_*`` with ``out_start``
+=====  =====================================  ================================
+
+Group 0 needs r[-C] to r[8] at most, which lie in three words for every value
+of P mod 4, because the window is formed directly from the three newest raw
+words and P mod 4. The latency is therefore 10 cycles for every ``TAPS``,
+pointer and phase. ``out_start`` is high in cycle cycle0 + 10 and ``out_end``
+in cycle cycle0 + 9 + L, with ``out_valid`` high in every cycle between. The
+testbench measures the latency as the cycle of ``out_start`` minus cycle0,
+computed with the formula of section 5.3 from the transfers it sees at the
+ports. One cycle remains in reserve against the specification's limit of 11.
+
+The prefetch is issued in cycle 0 and no earlier. In back-to-back traffic the
+writer takes the next descriptor in the cycle in which the reader takes the
+current bank, so an earlier prefetch would overwrite the next register before
+it is used. The next register holds the phase from cycle 2 and must reach the
+active registers by the end of cycle 4, so at most one more register stage can
+be added on this path.
+
+5.5 Throughput
+--------------
+
+The writer fills one bank in L cycles while the reader empties the other in L
+cycles. With the next descriptor queued and the source never stalling,
+back-to-back 512-word segments settle at cycle0(n) = E(n) + 3 and leave one
+``out_start`` every 512 cycles, with no bubble across phase changes. A short
+segment after a long one stalls the input by ``seg_ready`` low, never the
+output.
+
+6. Coefficient store
+====================
+
+The coefficient table holds one 256-bit word per phase. Tap k occupies bits
+16k+11:16k, and every other bit is written as zero and reads as zero.
+``u_coef_lo`` holds bits 127:0 and ``u_coef_hi`` bits 255:128, both at address
+phase. An indirect write writes both macros in one cycle, and an indirect read
+reads both into the core's read holding register.
+
+A prefetch has priority over an indirect access in the same cycle, and the
+indirect access takes the next cycle without a prefetch. A segment uses the
+phase word as its prefetch read it, old or new, in all four lanes and every
+group. The rules that the host sees are given in the Feldspar-FTI interface.
+
+7. Clocks and crossings
+=======================
+
+The block has two clock domains with no phase relation, listed below with
+their targets.
+
+==========  ========  ==================================================
+Clock       Period    Use
+==========  ========  ==================================================
+clk         941 ps    Core. Setup uncertainty 28 ps, hold 8 ps, 5% OCV,
+                      timed at SS and FF
+ring_clk    10 ns     Register ring and its half of every crossing
+==========  ========  ==================================================
+
+Every signal between the domains passes one of the crossings below. Each
+two-flop synchronizer of a control signal has a plain first stage and a second
+stage with the synchronous reset of its domain.
+
++--------------------------------+------------------+------------------------------------------+
+| Crossing                       | Direction        | Scheme                                   |
++================================+==================+==========================================+
+| ``rst_n``                      | pin to clk       | Two-flop reset synchronizer, bypassed in |
+|                                |                  | test mode.                               |
++--------------------------------+------------------+------------------------------------------+
+| ``ring_rst_n``                 | pin to ring_clk  | Two-flop reset synchronizer, bypassed in |
+|                                |                  | test mode.                               |
++--------------------------------+------------------+------------------------------------------+
+| ``CTRL.enable``                | ring_clk to clk  | Two-flop synchronizer on a level.        |
++--------------------------------+------------------+------------------------------------------+
+| Coefficient access request     | ring_clk to clk  | Two-flop synchronizer. Four-phase        |
+|                                |                  | handshake, a new request only after the  |
+|                                |                  | acknowledge has returned low.            |
++--------------------------------+------------------+------------------------------------------+
+| Coefficient access acknowledge | clk to ring_clk  | Two-flop synchronizer.                   |
++--------------------------------+------------------+------------------------------------------+
+| Staged word and command        | ring_clk to clk  | No synchronizer. Held stable from before |
+| (``COEF_DATA0`` to             |                  | the request rises until the acknowledge  |
+| ``COEF_DATA7``, ``COEF_CMD``)  |                  | has returned low. No reset.              |
++--------------------------------+------------------+------------------------------------------+
+| Read holding register          | clk to ring_clk  | No synchronizer. Loaded before the       |
+|                                |                  | acknowledge rises and held until the     |
+|                                |                  | next request. No reset.                  |
++--------------------------------+------------------+------------------------------------------+
+| Snapshot request               | ring_clk to clk  | Two-flop synchronizer. Free-running      |
+|                                |                  | four-phase handshake.                    |
++--------------------------------+------------------+------------------------------------------+
+| Snapshot acknowledge           | clk to ring_clk  | Two-flop synchronizer.                   |
++--------------------------------+------------------+------------------------------------------+
+| Snapshot register (counts,     | clk to ring_clk  | No synchronizer. Captured before the     |
+| error flags, idle)             |                  | acknowledge rises and held until the     |
+|                                |                  | next request. No reset.                  |
++--------------------------------+------------------+------------------------------------------+
+| ``test_mode``, ``scan_en``     | pins             | Static within each mode, no              |
+|                                |                  | synchronizer.                            |
++--------------------------------+------------------+------------------------------------------+
+
+Every path between the domains is bounded to 941 ps without clock latency and
+has no hold check. This keeps a level or a data word settled well inside the
+two destination cycles that a synchronizer takes. The reset pins are bounded to
+one period of their own clock.
+
+8. Resets
+=========
+
+Each reset is active low at its pin, passes a two-flop synchronizer in its own
+domain and then drives synchronous resets. Let edge j be the first edge of the
+domain's clock that samples the pin low and edge k the first that samples it
+high again. The internal reset is asserted in cycles j+1 to k and released from
+cycle k+1. In test mode the synchronizer is bypassed and the internal reset
+follows the pin. The resets can come in any order and overlap, and each
+domain's clock must run while its reset is asserted. The minimum lengths are
+given below.
+
+==============  ====================  =======================================
+Reset           Minimum low time      Covers
+==============  ====================  =======================================
+``rst_n``       4 ``clk`` cycles      Synchronizer (2 cycles), one cycle to
+                                      clear every pipeline and handshake
+                                      register of the core, one cycle for a
+                                      late sample of the pin
+``ring_rst_n``  4 ``ring_clk``        The same in the ring domain. The core
+                cycles                settles a crossing in fewer than ten
+                                      core cycles, which is less than one
+                                      ring cycle
+==============  ====================  =======================================
+
+The table below gives what each reset clears and what it keeps.
+
++----------------+----------------------------------------------+------------------------------+
+| Reset          | Clears                                       | Keeps                        |
++================+==============================================+==============================+
+| ``rst_n``      | Descriptor queue, writer, the records in     | SRAM contents, read holding  |
+|                | both banks, readout sequencer, unroller,     | register, snapshot register  |
+|                | prefetch state, interpolator, output stage,  | and every ring register      |
+|                | core error flags, the counts behind          |                              |
+|                | ``SEG_COUNT`` and ``ERR_COUNT``, and the     |                              |
+|                | core side of both handshakes                 |                              |
++----------------+----------------------------------------------+------------------------------+
+| ``ring_rst_n`` | Ring node, ``CTRL`` (enable 0), the sticky   | ``COEF_DATA0`` to            |
+|                | bits of ``STATUS``, the shadow of the        | ``COEF_DATA7``,              |
+|                | snapshot, and the ring side of both          | ``COEF_CMD``, SRAM contents  |
+|                | handshakes                                   | and every core register      |
++----------------+----------------------------------------------+------------------------------+
+
+While the core's internal reset is asserted, ``seg_ready``, ``desc_ready`` and
+``out_valid`` are low in every cycle, the first included, because each output
+register is gated by the internal reset itself. While the ring's internal
+reset is asserted, every ``ring_out`` field is zero and arriving frames are
+dropped. A transfer completed before the internal reset is asserted is
+discarded by it like every other accepted word.
+
+A core reset in mid-segment discards every accepted descriptor and word. The
+source must then abandon its outstanding segments and resume with a new
+descriptor, followed by that segment's word 0, because a valid/ready stream
+carries no framing that the block could search for.
+
+A ring reset alone clears ``CTRL.enable``, so the writer takes no new
+descriptor after the segment in progress until enable is written again. The
+data registers of every crossing have no reset and are clocked only by their
+own load enable, so a reset of either domain, or both, never writes a wrong
+word or a wrong phase into the coefficient table. Every other clock gate is
+open while its domain is in reset, so that gated registers take their reset
+values. The SRAM contents survive every functional reset.
+
+9. Clock gating
+===============
+
+Clock gates use the kit's integrated gate behind the wrapper
+``fti_clock_gate``, which latches its enable while the clock is low and whose
+test enable is ``scan_en``. The gated register groups are listed below.
+
++--------------------------------+-----------+--------------------------+-----------------+
+| Register group                 | Domain    | Enable                   | In reset        |
++================================+===========+==========================+=================+
+| Descriptor queue entries       | clk       | Entry write              | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
+| Coefficient next register      | clk       | Prefetch load            | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
+| Coefficient active registers,  | clk       | Load for group 0 of a    | Open            |
+| one copy per lane              |           | segment                  |                 |
++--------------------------------+-----------+--------------------------+-----------------+
+| Window register                | clk       | Group valid              | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
+| Product and tree stage         | clk       | Group valid of the stage | Open            |
+| registers                      |           |                          |                 |
++--------------------------------+-----------+--------------------------+-----------------+
+| Read holding register          | clk       | Indirect read load       | Own enable only |
++--------------------------------+-----------+--------------------------+-----------------+
+| Snapshot register              | clk       | Snapshot capture         | Own enable only |
++--------------------------------+-----------+--------------------------+-----------------+
+| Ring registers (``CTRL``,      | ring_clk  | Write or update          | Open            |
+| ``STATUS``, snapshot shadow)   |           |                          |                 |
++--------------------------------+-----------+--------------------------+-----------------+
+| ``COEF_DATA0`` to              | ring_clk  | Accepted write or read   | Own enable only |
+| ``COEF_DATA7``, ``COEF_CMD``   |           | completion               |                 |
++--------------------------------+-----------+--------------------------+-----------------+
+
+10. Test mode and scan
+======================
+
+The block has the two modes below, each timed at SS and FF.
+
+=======  =============  =============  =======  ==========
+Mode     ``test_mode``  ``scan_en``    clk      ring_clk
+=======  =============  =============  =======  ==========
+func     0              0              941 ps   10 ns
+shift    1              1              10 ns    10 ns
+=======  =============  =============  =======  ==========
+
+Every flop is a scan flop with a synchronous reset. The ASAP7 scan flop has
+only an inverted output, so every chain inverts at each flop, and a bit
+emerges at ``scan_out`` inverted when the chain has an odd number of flops.
+The chains are listed below. They are stitched by location after the first
+global placement, and their lengths are recorded in the runs record.
+
+==========  ============  ===================================================
+Chain       Clock         Contents
+==========  ============  ===================================================
+0 to 7      ``clk``       Core flops, balanced to within one flop
+8           ``ring_clk``  Ring flops
+==========  ============  ===================================================
+
+No chain crosses a clock domain, so no lockup latch is needed, and no chain
+ends on the first stage of a synchronizer. While ``test_mode`` is high, the
+reset synchronizers are bypassed and the macros' chip enables are held
+inactive, so that neither shift nor capture writes them. The SRAM contents are
+undefined after a scan test, and the coefficients must be loaded again.
+Capture runs the functional paths at the shift clock, which the func mode's
+941 ps covers.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The core is a rectangle about twice as wide as it is tall, at 54% starting
+utilization, derived from the cell area A of the first synthesis. The two
+256x128 macros (16.72 x 84 um) and four 256x32 macros (8.36 x 42 um) cover
+4,213 um2 and stand upright, so the core must be at least 88 um tall (84 um
+of macro plus a strip above them). Utilization counts the macros, which gives::
+
+    H = max(88, sqrt((A + 4213) / (0.54 x 2)))     core height in um
+    W = (A + 4213) / (0.54 x H)                    core width in um
+
+H is rounded up to an even number of rows (0.27 um each) and W to whole sites
+(0.054 um). A counts every flop at the size of its scan twin, because the scan
+swap follows the floorplan. Above A = 4,150 um2 the core is exactly 2:1. Below
+it, 54% and the 88 um height are kept and the aspect ratio gives way, reaching
+1.7 at A = 2,900 um2. The plan's hand count gives A of about 3,300 um2, a core
+of about 158 x 88 um and an aspect ratio of 1.8. The die adds a margin of
+2.16 um on every side. The cell area, outline and utilization of the first
+synthesis are in the runs record. The outline is fixed at RTL freeze and never
+grows.
+
+11.2 Regions
+------------
+
+The regions run west to east in the order of the data flow, so that the wide
+per-cycle buses stay short. The input strip and the unroller take 8% and 6% of
+W. The coefficient and record blocks take 26% and 17% of W, or the width of
+their macros and a 16 um pin channel (49.44 um and 32.72 um) where that is
+larger, which keeps each channel above 15 um. The interpolator and the output
+strip take the rest. The table gives each region's width for the plan's hand
+count.
+
++--------------------+------------------------+---------------+------------------------------------------+
+| Region             | Width                  | At W = 158 um | Contents                                 |
++====================+========================+===============+==========================================+
+| Input strip        | 0.08 W                 | 12.6 um       | West port registers, descriptor queue,   |
+|                    |                        |               | writer control                           |
++--------------------+------------------------+---------------+------------------------------------------+
+| Coefficient block  | max(0.26 W, 49.44 um)  | 49.4 um       | ``u_coef_lo`` (MY) west and              |
+|                    |                        |               | ``u_coef_hi`` (R0) east, facing a 16 um  |
+|                    |                        |               | channel with the prefetch, write data    |
+|                    |                        |               | and next registers                       |
++--------------------+------------------------+---------------+------------------------------------------+
+| Record block       | max(0.17 W, 32.72 um)  | 32.7 um       | Bank 0 south and bank 1 north, ``lo``    |
+|                    |                        |               | macros (MY) west and ``hi`` macros (R0)  |
+|                    |                        |               | east, facing a 16 um channel with the    |
+|                    |                        |               | bank address, write data and read select |
++--------------------+------------------------+---------------+------------------------------------------+
+| Unroller           | 0.06 W                 | 9.5 um        | Read registers, first-word register,     |
+|                    |                        |               | window formation and Booth recoding      |
++--------------------+------------------------+---------------+------------------------------------------+
+| Interpolator       | The rest, less the     | about 49 um   | Four lanes stacked north to south,       |
+|                    | output strip           |               | products west, trees and rounding east   |
++--------------------+------------------------+---------------+------------------------------------------+
+| Output strip       | about 0.03 W           | about 5 um    | Output registers and port buffers        |
++--------------------+------------------------+---------------+------------------------------------------+
+
+The macros stand flush with the south core edge on the placement grid. Every
+macro signal pin lies on one vertical edge on M4, and only R0 and MY are used,
+so each pair of macros faces one shared channel. ``u_coef_hi`` and
+``u_bank0_lo``/``u_bank1_lo`` stand back to back. Bank 0 is the southern pair
+and bank 1 the northern pair of the record block. Only the 32-bit input path
+and the once-per-segment coefficient transfer cross macros, both on M5 to M7.
+
+The strip above the macros stays open for cells. The ring node sits under the
+north edge above the coefficient block, in that strip and the north end of the
+coefficient channel, because indirect coefficient access is its widest path.
+The ASAP7 rows take a tap cell at each end of every row piece, including the
+short rows beside the macros, and the 30 um tap distance is checked on the
+floorplan by the early sign-off run.
+
+11.3 Pins
+---------
+
+The segment and descriptor ports are on the west edge, facing the memory
+controller, and the outputs on the east edge, facing the averaging and
+decimation block. On the north edge the ring ports, ``ring_clk`` and
+``ring_rst_n`` lie above the coefficient block, and ``clk``, ``rst_n``, the
+test controls and the scan ports above the datapath. Pins are on M4 on the
+west and east edges and on M5 on the north edge.
+
+12. Power grid and static drop
+==============================
+
+The standard cell rails are on M1 and M2, and the block's mesh is on M8
+(horizontal) and M9 (vertical). Straps on M5 to M7 are placed only over the
+macros, to reach their M4 supply stripes. Signals route on M1 to M7.
+
+The static drop is analysed at the typical corner (0.7 V) with 4 mW for each
+256x32 macro and 9 mW for each 256x128 macro, and the specification's limit
+is 2% per rail, or 14 mV. The limit covers the drop from the bumps to the cell
+rails. The drop in the package and in the ASIC's redistribution above the
+bumps is the top level's own share. The estimate below sets the grid's target.
+
+=====================================  =====================================
+Item                                   Value
+=====================================  =====================================
+Macro power                            34 mW (16 mW record, 18 mW coefficient)
+Logic power (estimate)                 10 to 20 mW
+Rail current                           63 to 77 mA
+Effective grid resistance allowed      0.18 ohm
+Mean power density (158 x 88 um core)  3.2 to 3.9 W/mm2
+Record block                           about 6 W/mm2, the densest region
+=====================================  =====================================
+
+The ASIC's bumps are assumed to lie on a regular grid over the block, with a
+40 um pitch for each net and the VSS grid offset by half a pitch in both
+directions. Measured from the lower left corner of the block's die area, VDD
+bumps are centred at (20 + 40i, 20 + 40j) um and VSS bumps at
+(40 + 40i, 40 + 40j) um, for every i, j >= 0 whose 16 um square pad lies
+wholly inside the die. A die of about 160 x 90 um thus gets eight VDD and six
+VSS bumps. The analysis feeds each net at every point where an M9 strap of
+that net crosses the horizontal centre line of one of its pads, so the M9
+straps of each net are spaced to put at least one across every pad of that
+net. The top level places each instance with its die origin on the bump
+grid.
+
+13. Timing budgets
+==================
+
+The budgets below are recomputed for the SS corner with RVT scan flops
+(``SDFHx1``), whose clock-to-output is 108.5 ps at a 5 fF load and 40 ps clock
+slew and whose setup time is 41 ps. OCV of 5% applies to every clock and data
+path, which costs about 10 ps between registers (100 ps of clock path not
+shared by launch and capture) and 15 ps at a port (300 ps of insertion delay
+against the mean arrival). The macros have only a typical view, so their
+218 ps access is derated by 10% to 240 ps, and their inputs need 50 ps of
+setup and 50 ps of hold.
+
+=================================  ===========  ==============================
+Path                               Library      Derivation (ps)
+                                   delay (ps)
+=================================  ===========  ==============================
+Register to register               712          (941 - 28 - 41 - 10) / 1.05
+                                                - 108.5
+Input port to register             411          (941 - 425 - 28 - 41 - 15)
+                                                / 1.05
+Register to output port            390          (941 - 375 - 28 - 15) / 1.05
+                                                - 108.5
+Macro clock to read register       592          (941 - 28 - 41 - 10 - 240)
+                                                / 1.05
+Register to macro input            704          (941 - 28 - 50 - 10) / 1.05
+                                                - 108.5
+=================================  ===========  ==============================
+
+Each figure is 1 to 7% below the plan's (718, 440, 412 and 620 ps), because
+the scan flop's setup and the clock OCV at the ports are counted. Every input
+and output is registered at the edge, so the port paths hold only wire and
+buffers and keep most of their budget. SLVT flops give
+about 57 ps more per stage (67.5 ps clock-to-output, 25 ps setup). At FF, a
+register drives a macro input in about 48 ps, against 58 ps of hold and
+uncertainty, so each macro input needs 10 to 30 ps of added hold delay,
+depending on the clock skew to the macro.
+
+14. Size and Vt budget
+======================
+
+14.1 Cell count
+---------------
+
+The Feldspar-FTI requirements estimate about 50,000 placed cells. A count of
+the datapath by hand gives only 23,000 to 25,000 cells at ``TAPS`` = 10, and
+each tap across the four lanes adds about 1,500. ``TAPS`` is set from the
+first synthesis, within 8 to 12, to come nearest the planned size. If the
+design is still off it, the planned size here is corrected to the measured
+count, and nothing is added to reach it. Scan flops, clock gates, OCV and
+uncertainty are in from the first run. The measured count is in the runs
+record.
+
+14.2 Vt shares
+--------------
+
+The specification's Vt mix is at most 35% SLVT and at least 30% RVT by cell
+count, with LVT for the rest. Timing is closed first and the design is then
+brought to this mix with setup and hold still met. The datapath dominates the
+count, so the carry-save trees and final adders must run mostly in RVT. The
+five arithmetic stages leave about twice the delay that an RVT tree needs. The
+budget below is set by cell class from the hand count at ``TAPS`` = 10.
+
++------------------------------------------+---------+----------------------------------+
+| Cell class                               | Cells   | Vt                               |
++==========================================+=========+==================================+
+| Carry-save trees, final adders, rounding | 7,800   | RVT, with LVT on at most a fifth |
+| and saturation                           |         | for the paths that need it       |
++------------------------------------------+---------+----------------------------------+
+| Partial product selection                | 4,800   | LVT, with SLVT on the slowest    |
+|                                          |         | quarter                          |
++------------------------------------------+---------+----------------------------------+
+| Registers, clock gates and synchronizers | 4,100   | RVT                              |
+| of the core                              |         |                                  |
++------------------------------------------+---------+----------------------------------+
+| Hold buffers at the macro inputs         | 2,000   | RVT                              |
++------------------------------------------+---------+----------------------------------+
+| Control (queue, writer, sequencer,       | 1,500   | RVT                              |
+| addresses, counters)                     |         |                                  |
++------------------------------------------+---------+----------------------------------+
+| Ring node, registers and crossings       | 1,100   | RVT                              |
++------------------------------------------+---------+----------------------------------+
+| Fan-out buffers of the Booth digits and  | 1,100   | SLVT                             |
+| coefficient copies                       |         |                                  |
++------------------------------------------+---------+----------------------------------+
+| Window formation and Booth recoding      | 900     | SLVT                             |
++------------------------------------------+---------+----------------------------------+
+| Coefficient store logic (write masking,  | 400     | LVT                              |
+| access select)                           |         |                                  |
++------------------------------------------+---------+----------------------------------+
+| Macro read path (address drivers, read   | 300     | SLVT                             |
+| select)                                  |         |                                  |
++------------------------------------------+---------+----------------------------------+
+| Total                                    | 24,000  | RVT 14,940, LVT 5,560, SLVT      |
+|                                          |         | 3,500                            |
++------------------------------------------+---------+----------------------------------+
+
+The planned mix is about 62% RVT, 23% LVT and 15% SLVT, which leaves about
+4,900 cells of SLVT for timing repair before the cap, and keeps the RVT floor
+even if every tree cell moved to LVT. The shares by cell count and by area are
+measured from the first placement on by the Vt report and kept in the runs
+record.
