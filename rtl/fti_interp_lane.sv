@@ -56,6 +56,7 @@ module fti_interp_lane (
     for (int r = 0; r < ROWS; r++) begin
       mask[r] = '0;
     end
+    // Four Booth rows per tap, then one +1 bit per tap for its top digit
     for (int k = 0; k < TAPS; k++) begin
       mask[4*k]      = 24'h001FFF;
       mask[4*k+1]    = 24'h007FFD;
@@ -126,9 +127,9 @@ module fti_interp_lane (
   endfunction
 
   // Levels that end in a stage register: the window register is followed by
-  // Booth selection and three levels, then three more levels, then the rest.
+  // Booth selection and two levels, then four more levels, then the rest.
   localparam int LEVELS       = level_count();
-  localparam int FIRST_BREAK  = 3;
+  localparam int FIRST_BREAK  = 2;
   localparam int SECOND_BREAK = 6;
 
   // ---------------------------------------------------------------------------
