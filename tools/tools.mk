@@ -1,0 +1,33 @@
+# ==============================================================================
+# tools.mk : tool commands for the Makefile
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Installation
+# ------------------------------------------------------------------------------
+THREADS      := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS PLATFORM_DIR
+
+# Versions go into the content stamps, so a new tool reruns its stages.
+SYNTHESIS_VERSION   = $(shell gatesyn --version)
+LAYOUT_VERSION      = $(shell laypnr --version)
+EQUIVALENCE_VERSION = $(shell eqcheck --version)
+
+# ------------------------------------------------------------------------------
+# Synthesis: $(call synthesis,RESULT_DIR,SDC,RTL_FILES)
+# ------------------------------------------------------------------------------
+synthesis = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+            || { tail -20 $(1)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout: $(call layout,RESULT_DIR,SCRIPT,STAGE,VARIABLES)
+# ------------------------------------------------------------------------------
+# Each stage runs in a fresh session; its variables arrive in the environment.
+layout = env RESULT=$(1) $(4) laypnr -threads $(THREADS) -exit $(2) > $(1)/$(3).log 2>&1 \
+         || { tail -20 $(1)/$(3).log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence: $(call equivalence,RESULT_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+# ------------------------------------------------------------------------------
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
