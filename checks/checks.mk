@@ -1,0 +1,75 @@
+# ==============================================================================
+# checks.mk
+# Make rules of the project's own checks
+# ==============================================================================
+# Included by the Makefile after tools/tools.mk. The inputs default to the
+# flow's stage folders and can be set on the command line.
+
+.PHONY: checks check-floorplan check-vt-placed check-vt-final check-clocks \
+        check-scan check-xprop-rtl check-xprop-netlist
+
+CHECKS_BUILD    ?= build/checks
+BACKEND_BUILD   ?= build/be
+DESIGN_JSON     ?= design.json
+CHECK_PLACED_DB ?= $(FLOW_BUILD)/global_place/global_place.odb
+CHECK_FINAL_DB  ?= $(BACKEND_BUILD)/finish/final.odb
+CHECK_FINAL_DEF ?= $(BACKEND_BUILD)/finish/final.def
+CHECK_NETLIST   ?= $(BACKEND_BUILD)/finish/feldspar_fti.v
+CHECK_SDC       ?= $(BACKEND_BUILD)/finish/feldspar_fti.sdc
+CHECK_SPEF_SS   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ss.spef
+CHECK_SPEF_FF   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ff.spef
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The layout sessions of the checks take four threads
+check-floorplan check-clocks: THREADS := 4
+
+checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
+        check-xprop-rtl check-xprop-netlist
+
+# ------------------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------------------
+check-floorplan: $(CHECK_PLACED_DB)
+	@mkdir -p $(CHECKS_BUILD)/floorplan
+	@( $(call layout,$(CHECKS_BUILD)/floorplan,checks/floorplan_check.tcl,floorplan_check,INPUT=$<) ) > /dev/null; \
+	status=$$?; \
+	grep -E '^(ok|FAIL) |floorplan_check: |ERROR' $(CHECKS_BUILD)/floorplan/floorplan_check.log; \
+	exit $$status
+
+check-vt-placed: $(CHECK_PLACED_DB)
+	python3 checks/vt_report.py $(<:.odb=.def) --lef $(KIT_LEFS) --label "the placed design"
+
+# ------------------------------------------------------------------------------
+# Final design
+# ------------------------------------------------------------------------------
+check-vt-final: $(CHECK_FINAL_DEF)
+	python3 checks/vt_report.py $< --lef $(KIT_LEFS) --label "the final design" --enforce
+
+check-clocks: $(CHECK_FINAL_DB) $(CHECK_SDC) $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)
+	@mkdir -p $(CHECKS_BUILD)/clocks
+	@( $(call layout,$(CHECKS_BUILD)/clocks,checks/clock_report.tcl,clock_report,INPUT=$(CHECK_FINAL_DB) \
+	   SDC=$(CHECK_SDC) SPEF_SS=$(CHECK_SPEF_SS) SPEF_FF=$(CHECK_SPEF_FF)) ) > /dev/null; \
+	status=$$?; \
+	sed -n '/^Core area/,$$p' $(CHECKS_BUILD)/clocks/clock_report.log; \
+	grep -E 'clock_report: FAIL|ERROR' $(CHECKS_BUILD)/clocks/clock_report.log; \
+	exit $$status
+
+check-scan: $(CHECK_NETLIST)
+	python3 checks/scan_shift.py --netlist $< --simulator '$(FOUR_STATE_SIM)' \
+	    --platform $(PLATFORM_DIR) --out $(CHECKS_BUILD)/scan
+
+# ------------------------------------------------------------------------------
+# Four-state reset runs
+# ------------------------------------------------------------------------------
+check-xprop-rtl: $(DESIGN_JSON)
+	python3 checks/xprop_reset.py --design $< --simulator '$(FOUR_STATE_SIM)' \
+	    --out $(CHECKS_BUILD)/xprop_rtl
+
+check-xprop-netlist: $(CHECK_NETLIST)
+	python3 checks/xprop_reset.py --netlist $< --simulator '$(FOUR_STATE_SIM)' \
+	    --platform $(PLATFORM_DIR) --out $(CHECKS_BUILD)/xprop_netlist

@@ -1,0 +1,433 @@
+# ==============================================================================
+# floorplan_check.tcl
+# Placed design against the floorplan and scan targets
+# ==============================================================================
+# Reads INPUT, a placed database with stitched chains. SYNC_FIRST, a regular
+# expression, names the first stage of every synchronizer.
+
+set utilization_range {50.0 60.0}
+set aspect_range      {1.7 2.3}
+set min_core_height   88.0
+set min_channel       15.0
+set min_keepout       1.0
+set stack_step        2.16
+set chain_count       9
+set ring_chain        8
+
+set macro_counts {fakeram7_256x32 4 fakeram_256x128 2}
+set pin_edges {
+    {desc_*}     west
+    {seg_*}      west
+    {out_*}      east
+    {clk}        north
+    {ring_clk}   north
+    {rst_n}      north
+    {ring_rst_n} north
+    {ring_*}     north
+    {test_mode}  north
+    {scan_*}     north
+}
+
+set failures 0
+proc judge {ok item detail} {
+    puts [format "%-4s  %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $item $detail]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+if {![info exists ::env(INPUT)] || ![file exists $::env(INPUT)]} {
+    puts "floorplan_check: FAIL: no database in INPUT"
+    exit 1
+}
+if {[catch {read_db $::env(INPUT)} message]} {
+    puts "floorplan_check: FAIL: can't read $::env(INPUT): $message"
+    exit 1
+}
+set sync_first {(^|[/.])meta($|[^A-Za-z0-9])}
+if {[info exists ::env(SYNC_FIRST)]} {
+    set sync_first $::env(SYNC_FIRST)
+}
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set macros {}
+set cells  {}
+set physical_only {^(TAPCELL|FILLER|DECAP)}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![regexp $physical_only [$master getName]]} {
+        lappend cells $inst
+    }
+}
+
+proc area_of {inst} {
+    set master [$inst getMaster]
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+set core_width  [microns [$core dx]]
+set core_height [microns [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+
+set cell_area 0.0
+foreach inst $cells {
+    set cell_area [expr {$cell_area + [area_of $inst]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set macro_area [expr {$macro_area + [area_of $inst]}]
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+lassign $utilization_range low high
+judge [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2), limits %s" $utilization $cell_area $macro_area $utilization_range]
+lassign $aspect_range low high
+judge [expr {$aspect >= $low && $aspect <= $high}] aspect \
+    [format "core %.2f x %.2f um, width/height %.2f, limits %s" $core_width $core_height $aspect $aspect_range]
+judge [expr {$core_height >= $min_core_height}] core_height \
+    [format "%.2f um, at least %.0f" $core_height $min_core_height]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+dict for {name count} $macro_counts {
+    set found [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $name]]
+    judge [expr {$found == $count}] macro_count "$found of $name, expected $count"
+}
+judge [expr {[llength $macros] == 6}] macro_total "[llength $macros] macros"
+
+# The lo halves are mirrored to face their hi partners
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    if {[regexp {u_(bank[01]|coef)_lo} $name]} {
+        judge [expr {$orient eq "MY"}] orientation "$name $orient, expected MY"
+    } elseif {[regexp {u_(bank[01]|coef)_hi} $name]} {
+        judge [expr {$orient eq "R0"}] orientation "$name $orient, expected R0"
+    } else {
+        judge 0 orientation "$name is neither a lo nor a hi macro"
+    }
+}
+
+# Each macro stands on the south core edge, or on top of one that does
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+proc overlap {low1 high1 low2 high2} {
+    expr {min($high1, $high2) - max($low1, $low2) > 0}
+}
+
+set south [microns [$core yMin]]
+foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set base "[format %.3f [expr {$y0 - $south}]] um above the core edge"
+    set ok [expr {abs($y0 - $south) < 0.001}]
+    foreach other $macros {
+        lassign [box_of $other] ox0 oy0 ox1 oy1
+        if {$other ne $inst && [overlap $x0 $x1 $ox0 $ox1] && abs($oy0 - $south) < 0.001
+                && $y0 >= $oy1 && $y0 - $oy1 <= $stack_step + 0.001} {
+            set ok 1
+            set base "[format %.3f [expr {$y0 - $oy1}]] um above [$other getName]"
+        }
+    }
+    judge $ok south_edge "[$inst getName] $base"
+}
+
+# Keep-outs: a halo, or rows that stop short of the macro, and no cell inside
+proc pin_side {inst} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] < ($x0 + $x1) / 2.0} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    expr {$west > $east ? "west" : "east"}
+}
+
+foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set keep [list [expr {$x0 - $min_keepout}] [expr {$y0 - $min_keepout}] \
+                   [expr {$x1 + $min_keepout}] [expr {$y1 + $min_keepout}]]
+    lassign $keep k0 l0 k1 l1
+    set halo [$inst getHalo]
+    set halo_ok [expr {$halo ne "NULL"}]
+    if {$halo_ok} {
+        foreach side {xMin yMin xMax yMax} {
+            if {[microns [$halo $side]] < $min_keepout} {
+                set halo_ok 0
+            }
+        }
+    }
+    set rows_inside 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[overlap $k0 $k1 [microns [$box xMin]] [microns [$box xMax]]]
+                && [overlap $l0 $l1 [microns [$box yMin]] [microns [$box yMax]]]} {
+            incr rows_inside
+        }
+    }
+    set cells_inside 0
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        lassign [box_of $cell] c0 d0 c1 d1
+        if {[overlap $k0 $k1 $c0 $c1] && [overlap $l0 $l1 $d0 $d1]} {
+            incr cells_inside
+        }
+    }
+    judge [expr {($halo_ok || $rows_inside == 0) && $cells_inside == 0}] keepout \
+        "[$inst getName]: halo [expr {$halo_ok ? "yes" : "no"}], rows within $min_keepout um $rows_inside, cells $cells_inside"
+}
+
+# Channels between a macro's pin edge and the next macro it faces
+foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set side [pin_side $inst]
+    set gap ""
+    set facing ""
+    foreach other $macros {
+        if {$other eq $inst} continue
+        lassign [box_of $other] ox0 oy0 ox1 oy1
+        if {![overlap $y0 $y1 $oy0 $oy1]} continue
+        set distance [expr {$side eq "east" ? $ox0 - $x1 : $x0 - $ox1}]
+        if {$distance >= 0 && ($gap eq "" || $distance < $gap)} {
+            set gap $distance
+            set facing [$other getName]
+        }
+    }
+    if {$facing eq ""} {
+        judge 1 channel "[$inst getName] pins $side face no macro"
+    } else {
+        judge [expr {$gap >= $min_channel}] channel \
+            [format "%s pins %s, %.2f um to %s, at least %.0f" [$inst getName] $side $gap $facing $min_channel]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+proc edge_of {bterm} {
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set die [[ord::get_db_block] getDieArea]
+        if {[$box xMin] <= [$die xMin]} { lappend edges west }
+        if {[$box xMax] >= [$die xMax]} { lappend edges east }
+        if {[$box yMax] >= [$die yMax]} { lappend edges north }
+        if {[$box yMin] <= [$die yMin]} { lappend edges south }
+    }
+    lsort -unique $edges
+}
+
+set pins_checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set wanted ""
+    foreach {pattern edge} $pin_edges {
+        if {[string match $pattern $name]} {
+            set wanted $edge
+            break
+        }
+    }
+    set edges [edge_of $bterm]
+    if {$wanted eq "" || $edges ne $wanted} {
+        judge 0 pin_edge "$name on '$edges', expected '$wanted'"
+    }
+    incr pins_checked
+}
+judge [expr {$pins_checked > 0}] pin_edges "$pins_checked signal pins checked"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Chains are traced backwards from each scan_out pin through buffers and
+# inverters to scan_in, and clocks from each flop through the tree and its
+# clock gates to a clock pin.
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    return [list none ""]
+}
+
+proc single_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set repeater {^(BUF|INV|HB[0-9]|CKINV)}
+
+proc clock_of {flop} {
+    set iterm [$flop findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return "open"
+        }
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return [$driver getName]
+        }
+        if {$kind eq "none"} {
+            return "undriven"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp $::repeater $master]} {
+            set iterm [single_input $inst]
+        } else {
+            return "driven by $master"
+        }
+    }
+    return "too deep"
+}
+
+set scan_flops {}
+set other_registers 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        lappend scan_flops $inst
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+        incr other_registers
+    }
+}
+judge [expr {$other_registers == 0}] full_scan \
+    "[llength $scan_flops] scan flops, $other_registers other registers"
+
+set first_stages [lsearch -all -inline -regexp [lmap flop $scan_flops {$flop getName}] $sync_first]
+judge [expr {[llength $first_stages] >= 2}] synchronizers \
+    "[llength $first_stages] first stages match $sync_first"
+
+set on_chain [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        judge 0 chain "scan_out\[$chain\] missing or open"
+        lappend lengths 0
+        continue
+    }
+    set net [$out getNet]
+    set flops {}
+    set broken ""
+    set last ""
+    while {1} {
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            if {[$driver getName] ne "scan_in\[$chain\]"} {
+                set broken "starts at [$driver getName]"
+            }
+            break
+        }
+        if {$kind eq "none"} {
+            set broken "net [$net getName] undriven"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [$driver getMTerm] ne "NULL"
+                && [[$driver getMTerm] getName] eq "QN"} {
+            if {[dict exists $on_chain [$inst getName]]} {
+                set broken "[$inst getName] already on chain [dict get $on_chain [$inst getName]]"
+                break
+            }
+            dict set on_chain [$inst getName] $chain
+            if {$last eq ""} {
+                set last $inst
+            }
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp $repeater $master]} {
+            set net [[single_input $inst] getNet]
+        } else {
+            set broken "net [$net getName] driven by $master"
+            break
+        }
+        if {$net eq "NULL"} {
+            set broken "open scan input"
+            break
+        }
+    }
+    lappend lengths [llength $flops]
+
+    set wanted [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+    set strays 0
+    foreach flop $flops {
+        if {[clock_of $flop] ne $wanted} {
+            incr strays
+        }
+    }
+    set ends_on_sync [expr {$last ne "" && [regexp $sync_first [$last getName]]}]
+    judge [expr {$broken eq "" && [llength $flops] > 0 && $strays == 0 && !$ends_on_sync}] chain \
+        "$chain: [llength $flops] flops, $strays not on $wanted[expr {$ends_on_sync ? ", ends on synchronizer [$last getName]" : ""}][expr {$broken ne "" ? ", broken: $broken" : ""}]"
+}
+
+set core_lengths [lrange $lengths 0 [expr {$ring_chain - 1}]]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+judge [expr {$spread <= 1}] chain_balance "chains 0 to [expr {$ring_chain - 1}] differ by $spread flops"
+judge [expr {[dict size $on_chain] == [llength $scan_flops]}] chain_cover \
+    "[dict size $on_chain] of [llength $scan_flops] scan flops on the chains"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set top_signal [$tech findLayer M7]
+set lowest  [$block getMinRoutingLayer]
+set highest [$block getMaxRoutingLayer]
+set names {}
+foreach level [list $lowest $highest] {
+    set layer [$tech findRoutingLayer $level]
+    lappend names [expr {$layer eq "NULL" ? "none" : [$layer getName]}]
+}
+judge [expr {$lowest >= 1 && $highest >= $lowest && $highest <= [$top_signal getRoutingLevel]}] \
+    routing_layers "signals [join $names -], within M1-M7"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+if {$failures} {
+    puts "floorplan_check: FAIL ($failures items)"
+    exit 1
+}
+puts "floorplan_check: PASS"
+exit 0
