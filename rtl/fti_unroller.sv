@@ -128,8 +128,8 @@ module fti_unroller (
     read_word <= rd_data;
   end
 
-  // Older words move on every cycle, so the history always holds the words
-  // read in the last SLOTS cycles, whatever segment they belong to.
+  // Older words shift on every cycle, so each slot keeps a fixed distance in
+  // cycles from the group being formed, whatever segment the word is from.
   logic [31:0] older_word [1:SLOTS-1];
 
   always_ff @(posedge clk) begin
@@ -185,8 +185,8 @@ module fti_unroller (
   // Oldest slot first, sample 0 of each word first
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        history_sample[4*(SLOTS-1-s)+lane] = slot_word[s][8*lane+:8];
+      for (int sample = 0; sample < 4; sample++) begin
+        history_sample[4*(SLOTS-1-s)+sample] = slot_word[s][8*sample+:8];
       end
     end
   end
@@ -194,9 +194,9 @@ module fti_unroller (
   // Sample m of group g sits at record position j = 4g + m - CENTER. Positions
   // below 0 exist only in groups 0 and 1, positions at 4L and above only in
   // the last two groups.
-  logic [7:0]  window_sample [WIN];
+  logic [7:0]     window_sample [WIN];
   logic [WIN-1:0] window_inside;
-  logic [11:0] window_digits [WIN];
+  logic [11:0]    window_digits [WIN];
 
   always_comb begin
     for (int m = 0; m < WIN; m++) begin
