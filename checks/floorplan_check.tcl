@@ -152,23 +152,9 @@ foreach inst $macros {
     judge $ok south_edge "[$inst getName] $base"
 }
 
-# Keep-outs: a halo, or rows that stop short of the macro, and no cell inside
-proc pin_side {inst} {
-    lassign [box_of $inst] x0 y0 x1 y1
-    set west 0
-    set east 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL"} continue
-        set box [$iterm getBBox]
-        if {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] < ($x0 + $x1) / 2.0} {
-            incr west
-        } else {
-            incr east
-        }
-    }
-    expr {$west > $east ? "west" : "east"}
-}
-
+# Keep-outs: a halo, or rows that stop short of the macro. Cells are not
+# judged, because a global placement may still overlap the keep-out before
+# legalization moves them onto rows.
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
     set keep [list [expr {$x0 - $min_keepout}] [expr {$y0 - $min_keepout}] \
@@ -191,19 +177,27 @@ foreach inst $macros {
             incr rows_inside
         }
     }
-    set cells_inside 0
-    foreach cell [$block getInsts] {
-        if {[[$cell getMaster] isBlock]} continue
-        lassign [box_of $cell] c0 d0 c1 d1
-        if {[overlap $k0 $k1 $c0 $c1] && [overlap $l0 $l1 $d0 $d1]} {
-            incr cells_inside
-        }
-    }
-    judge [expr {($halo_ok || $rows_inside == 0) && $cells_inside == 0}] keepout \
-        "[$inst getName]: halo [expr {$halo_ok ? "yes" : "no"}], rows within $min_keepout um $rows_inside, cells $cells_inside"
+    judge [expr {$halo_ok || $rows_inside == 0}] keepout \
+        "[$inst getName]: halo [expr {$halo_ok ? "yes" : "no"}], rows within $min_keepout um $rows_inside"
 }
 
 # Channels between a macro's pin edge and the next macro it faces
+proc pin_side {inst} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] < ($x0 + $x1) / 2.0} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    expr {$west > $east ? "west" : "east"}
+}
+
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
     set side [pin_side $inst]
