@@ -22,6 +22,7 @@ package fti_pkg;
   localparam int LANES       = 4;
   localparam int WORD_BITS   = 32;
   localparam int COEF_WIDTH  = TAPS * COEF_BITS;
+  localparam int DATA_REGS   = (TAPS + 1) / 2;
 
   // ---------------------------------------------------------------------------
   // Descriptor fields
@@ -32,6 +33,12 @@ package fti_pkg;
   localparam int ADDR_BITS  = 9;
   localparam int MIN_LEN    = 16;
   localparam int MAX_LEN    = 512;
+
+  // ---------------------------------------------------------------------------
+  // Status snapshot
+  // ---------------------------------------------------------------------------
+  localparam int COUNT_BITS    = 16;
+  localparam int SNAPSHOT_BITS = 2 * COUNT_BITS + 4;
 
   // ---------------------------------------------------------------------------
   // Identification
