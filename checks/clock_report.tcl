@@ -144,8 +144,8 @@ set rows {}
 foreach {corner tag} $corners {
     set ::env(CORNER) $corner
     if {[catch {exec [ord::get_exe_path] -no_init -exit [info script] 2>@1} output]} {
-        set reason [lsearch -inline -glob [split $output \n] "clock_report: FAIL*"]
-        stop "the $corner session failed: [expr {$reason eq "" ? $output : $reason}]"
+        set reason [lsearch -all -inline -regexp [split $output \n] {clock_report: FAIL|ERROR|^Error}]
+        stop "the $corner session failed: [join $reason {; }]"
     }
     foreach line [split $output \n] {
         if {[string match "LATENCY *" $line]} {
