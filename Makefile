@@ -1,0 +1,121 @@
+# ==============================================================================
+# Makefile : feldspar_fti from RTL through placement
+# ==============================================================================
+# A stage reruns only when the content of its inputs changes: each stage
+# depends on a stamp of input hashes that is rewritten only when it differs.
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn global_place place equivalence ci-flow clean-flow FORCE
+
+FLOW_BUILD   ?= build/flow
+FLOW_SCRIPTS ?= flow
+FUNC_SDC     ?= constraints/func.sdc
+
+RTL := rtl/fti_pkg.sv $(filter-out rtl/fti_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_DIR  := $(FLOW_BUILD)/synth
+FLOOR_DIR  := $(FLOW_BUILD)/floorplan
+SCAN_DIR   := $(FLOW_BUILD)/scan
+PDN_DIR    := $(FLOW_BUILD)/pdn
+GLOBAL_DIR := $(FLOW_BUILD)/global_place
+PLACE_DIR  := $(FLOW_BUILD)/place
+EQUIV_DIR  := $(FLOW_BUILD)/equivalence
+
+# $(call stamp,FILES,WORDS): hashes of the files and the words, kept in $@
+# and replaced only when they change
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(FUNC_SDC))
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesis,$(SYNTH_DIR),$(FUNC_SDC),$(RTL))
+	@cat $(SYNTH_DIR)/synth_vt.txt
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC)
+COMMON    = $(FLOW_SCRIPTS)/libraries.tcl tools/tools.mk
+
+floorplan: $(FLOOR_DIR)/floorplan.odb
+
+$(FLOOR_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v FORCE
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl constraints.tcl pins.tcl),$(LAYOUT_VERSION))
+
+$(FLOOR_DIR)/floorplan.odb: $(FLOOR_DIR)/inputs.sha
+	$(call layout,$(FLOOR_DIR),$(FLOW_SCRIPTS)/floorplan.tcl,floorplan,$(STAGE_ENV) NETLIST=$(SYNTH_DIR)/synth.v)
+	@grep -h "^Outline\|^Regions" $(FLOOR_DIR)/floorplan.log
+
+scan: $(SCAN_DIR)/scan.odb
+
+$(SCAN_DIR)/inputs.sha: $(FLOOR_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOOR_DIR)/floorplan.odb $(COMMON) $(FLOW_SCRIPTS)/scan_swap.tcl,$(LAYOUT_VERSION))
+
+$(SCAN_DIR)/scan.odb: $(SCAN_DIR)/inputs.sha
+	$(call layout,$(SCAN_DIR),$(FLOW_SCRIPTS)/scan_swap.tcl,scan,$(STAGE_ENV) INPUT=$(FLOOR_DIR)/floorplan.odb)
+
+pdn: $(PDN_DIR)/pdn.odb
+
+$(PDN_DIR)/inputs.sha: $(SCAN_DIR)/scan.odb FORCE
+	$(call stamp,$(SCAN_DIR)/scan.odb $(COMMON) $(FLOW_SCRIPTS)/pdn.tcl,$(LAYOUT_VERSION))
+
+$(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha
+	$(call layout,$(PDN_DIR),$(FLOW_SCRIPTS)/pdn.tcl,pdn,$(STAGE_ENV) INPUT=$(SCAN_DIR)/scan.odb)
+
+global_place: $(GLOBAL_DIR)/global_place.odb
+
+$(GLOBAL_DIR)/inputs.sha: $(PDN_DIR)/pdn.odb FORCE
+	$(call stamp,$(PDN_DIR)/pdn.odb $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl constraints.tcl pins.tcl scan_stitch.tcl checks.tcl report_vt.tcl),$(LAYOUT_VERSION))
+
+$(GLOBAL_DIR)/global_place.odb: $(GLOBAL_DIR)/inputs.sha
+	$(call layout,$(GLOBAL_DIR),$(FLOW_SCRIPTS)/global_place.tcl,global_place,$(STAGE_ENV) INPUT=$(PDN_DIR)/pdn.odb)
+	@cat $(GLOBAL_DIR)/vt.txt
+
+place: $(PLACE_DIR)/place.odb
+
+$(PLACE_DIR)/inputs.sha: $(GLOBAL_DIR)/global_place.odb FORCE
+	$(call stamp,$(GLOBAL_DIR)/global_place.odb $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,place.tcl constraints.tcl checks.tcl report_vt.tcl),$(LAYOUT_VERSION))
+
+$(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
+	$(call layout,$(PLACE_DIR),$(FLOW_SCRIPTS)/place.tcl,place,$(STAGE_ENV) INPUT=$(GLOBAL_DIR)/global_place.odb)
+	@grep -h "^worst slack\|^tns" $(PLACE_DIR)/place.log
+	@cat $(PLACE_DIR)/vt.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the last CI netlist with the RTL
+# ------------------------------------------------------------------------------
+equivalence: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: $(GLOBAL_DIR)/global_place.odb FORCE
+	$(call stamp,$(GLOBAL_DIR)/global_place.v $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh tools/drop_port.py tools/tools.mk,$(EQUIVALENCE_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	$(call equivalence,$(EQUIV_DIR)/run,$(GLOBAL_DIR)/global_place.v,$(SYNTH_DIR)/stages,$(RTL))
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+# Through global placement and scan stitching. The stages fail on a constraint
+# that matches nothing, an unconstrained endpoint, an illegal macro and an
+# unconnected supply pin; the netlist must then prove equal to the RTL.
+ci-flow: global_place equivalence
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan \
+	       $(FLOW_BUILD)/pdn $(FLOW_BUILD)/global_place $(FLOW_BUILD)/place $(FLOW_BUILD)/equivalence
