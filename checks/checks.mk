@@ -12,10 +12,10 @@ CHECKS_BUILD    ?= build/checks
 BACKEND_BUILD   ?= build/be
 DESIGN_JSON     ?= design.json
 CHECK_PLACED_DB ?= $(FLOW_BUILD)/global_place/global_place.odb
-CHECK_FINAL_DB  ?= $(BACKEND_BUILD)/finish/final.odb
-CHECK_FINAL_DEF ?= $(BACKEND_BUILD)/finish/final.def
+CHECK_FINAL_DB  ?= $(BACKEND_BUILD)/eco/eco.odb
+CHECK_FINAL_DEF ?= $(BACKEND_BUILD)/eco/eco.def
 CHECK_NETLIST   ?= $(BACKEND_BUILD)/finish/feldspar_fti.v
-CHECK_SDC       ?= $(BACKEND_BUILD)/finish/feldspar_fti.sdc
+CHECK_SDC       ?= $(FUNC_SDC)
 CHECK_SPEF_SS   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ss.spef
 CHECK_SPEF_FF   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ff.spef
 

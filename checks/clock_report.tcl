@@ -84,18 +84,23 @@ if {[info exists ::env(CORNER)]} {
 
     foreach clock $clocks {
         set arrivals [lmap sink [dict get $sinks $clock] {lindex $sink 0}]
-        set macros 0
+        set macro_arrivals {}
         foreach sink [dict get $sinks $clock] {
-            incr macros [lindex $sink 1]
+            if {[lindex $sink 1]} {
+                lappend macro_arrivals [lindex $sink 0]
+            }
         }
         if {![llength $arrivals]} {
             stop "$clock reaches no register at $corner"
         }
+        set macros [llength $macro_arrivals]
         set low  [tcl::mathfunc::min {*}$arrivals]
         set high [tcl::mathfunc::max {*}$arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        puts [format "LATENCY %s %s %d %d %.1f %.1f %.1f %.1f" $clock $corner \
-            [expr {[llength $arrivals] - $macros}] $macros $low $mean $high [expr {$high - $low}]]
+        set macro_range [expr {$macros ? [format "%.1f-%.1f" [tcl::mathfunc::min {*}$macro_arrivals] \
+            [tcl::mathfunc::max {*}$macro_arrivals]] : "-"}]
+        puts [format "LATENCY %s %s %d %d %.1f %.1f %.1f %.1f %s" $clock $corner \
+            [expr {[llength $arrivals] - $macros}] $macros $low $mean $high [expr {$high - $low}] $macro_range]
     }
     exit 0
 }
@@ -160,9 +165,9 @@ if {[llength $rows] != [llength $clocks] * [dict size $corners]} {
 
 puts ""
 puts "Clock latency at register and macro clock pins, ps"
-puts [format "%-9s %-6s %9s %7s %8s %8s %8s %8s" Clock Corner Registers Macros Min Mean Max Skew]
+puts [format "%-9s %-6s %9s %7s %8s %8s %8s %8s %14s" Clock Corner Registers Macros Min Mean Max Skew "Macros only"]
 foreach row $rows {
-    puts [format "%-9s %-6s %9d %7d %8.1f %8.1f %8.1f %8.1f" {*}$row]
+    puts [format "%-9s %-6s %9d %7d %8.1f %8.1f %8.1f %8.1f %14s" {*}$row]
 }
 puts "clock_report: reported"
 exit 0
