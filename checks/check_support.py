@@ -13,17 +13,15 @@ import sys
 
 VT_SUFFIXES = ("R", "L", "SL")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+VERILOG_KEYWORDS = {
+    "module", "endmodule", "input", "output", "inout", "wire", "reg",
+    "assign", "supply0", "supply1", "tri", "parameter", "localparam",
+}
 
 
 def fail(check, message):
     print(f"{check}: FAIL: {message}")
     sys.exit(1)
-
-
-VERILOG_KEYWORDS = {
-    "module", "endmodule", "input", "output", "inout", "wire", "reg",
-    "assign", "supply0", "supply1", "tri", "parameter", "localparam",
-}
 
 
 # ------------------------------------------------------------------------------

@@ -16,12 +16,10 @@ SLVT_MAX_PCT = 35.0
 RVT_MIN_PCT = 30.0
 
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def fail(message):
-    print(f"vt_report: FAIL: {message}")
-    sys.exit(1)
+    check_support.fail("vt_report", message)
 
 
 # ------------------------------------------------------------------------------
@@ -101,7 +99,7 @@ def main():
         if classes.get(master) == "BLOCK":
             macros += 1
             continue
-        if PHYSICAL_ONLY.match(master):
+        if check_support.PHYSICAL_ONLY.match(master):
             continue
         suffix = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if not suffix:
