@@ -5,13 +5,13 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-# The file is sourced again once the clock tree is built. Existing clocks are
-# kept, because a port delay measured against a reference pin cannot be moved
-# to a new clock object.
-if {![llength [get_clocks -quiet clk]]} {
+# The file is sourced again once the clock tree is built. A clock that exists
+# with the right period is kept, because a port delay measured against a
+# reference pin cannot be moved to a new clock object.
+if {![llength [get_clocks -quiet clk]] || [get_property [get_clocks clk] period] != 941} {
     create_clock -name clk -period 941 [get_ports clk]
 }
-if {![llength [get_clocks -quiet ring_clk]]} {
+if {![llength [get_clocks -quiet ring_clk]] || [get_property [get_clocks ring_clk] period] != 10000} {
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
