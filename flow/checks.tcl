@@ -9,11 +9,28 @@ set block [ord::get_db_block]
 # Timing setup
 # ------------------------------------------------------------------------------
 # Unconstrained endpoints, ports without delay, unclocked registers, loops.
+# The first flop of each chain is the one exception: its SI pin hangs on
+# scan_in, which the functional constraints cut on purpose.
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
-if {[string match -nocase "*warning*" $setup_log]} {
-    error "check_setup is not clean"
+
+set faults {}
+foreach line [split $setup_log \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^(\S+)/SI$} $line -> flop]} {
+        set net [[[$block findInst $flop] findITerm SI] getNet]
+        if {[llength [$net getBTerms]] && [string match {scan_in\[*\]} [[lindex [$net getBTerms] 0] getName]]} {
+            continue
+        }
+    }
+    if {![string match "Warning: There are * unconstrained endpoints." $line]} {
+        lappend faults $line
+    }
+}
+if {[llength $faults]} {
+    error "check_setup is not clean: [lindex $faults 0]"
 }
 
 # ------------------------------------------------------------------------------
