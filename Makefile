@@ -89,12 +89,12 @@ $(GLOBAL_DIR)/global_place.odb: $(GLOBAL_DIR)/inputs.sha
 place: $(PLACE_DIR)/place.odb
 
 $(PLACE_DIR)/inputs.sha: $(GLOBAL_DIR)/global_place.odb FORCE
-	$(call stamp,$(GLOBAL_DIR)/global_place.odb $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,place.tcl constraints.tcl checks.tcl report_vt.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(GLOBAL_DIR)/global_place.odb $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,place.tcl constraints.tcl checks.tcl report_vt.tcl report_units.tcl),$(LAYOUT_VERSION))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha
 	$(call layout,$(PLACE_DIR),$(FLOW_SCRIPTS)/place.tcl,place,$(STAGE_ENV) INPUT=$(GLOBAL_DIR)/global_place.odb)
 	@grep -h "^worst slack\|^tns" $(PLACE_DIR)/place.log
-	@cat $(PLACE_DIR)/vt.txt
+	@cat $(PLACE_DIR)/vt.txt $(PLACE_DIR)/units.txt
 
 # ------------------------------------------------------------------------------
 # Equivalence of the last CI netlist with the RTL

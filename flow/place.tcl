@@ -33,6 +33,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $result/e
 report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $result/paths.txt
 report_checks -path_delay max -group_path_count 2000 -format end > $result/endpoints.txt
+source [file dirname [info script]]/report_units.tcl
 source [file dirname [info script]]/report_vt.tcl
 
 write_db  $result/place.odb

@@ -1,0 +1,34 @@
+# ==============================================================================
+# report_units.tcl : worst setup path of every unit
+# ==============================================================================
+# A unit is the first level of the instance name (u_interp, u_unroller, ...);
+# ports count as the unit "ports". Writes units.txt with one line a unit and
+# unit_paths.txt with the full worst path of each.
+
+set worst [dict create]
+foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set pin  [get_full_name [$path_end pin]]
+    set unit [expr {[string match u_* $pin] ? [lindex [split $pin .] 0] : "ports"}]
+    set slack [$path_end slack]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+        dict set worst $unit [list $slack $pin]
+    }
+}
+
+set ranked [lsort -real -index 1 [lmap {unit entry} $worst { list $unit [lindex $entry 0] [lindex $entry 1] }]]
+set summary [open $result/units.txt w]
+puts $summary [format "%-18s %10s  %s" unit slack_ps endpoint]
+foreach entry $ranked {
+    lassign $entry unit slack pin
+    puts $summary [format "%-18s %10.1f  %s" $unit [sta::time_sta_ui $slack] $pin]
+}
+close $summary
+
+set paths $result/unit_paths.txt
+file delete $paths
+foreach entry $ranked {
+    lassign $entry unit slack pin
+    set to [expr {$unit eq "ports" ? [get_ports $pin] : [get_pins $pin]}]
+    report_checks -path_delay max -to $to -fields {fanout capacitance slew} -digits 1 >> $paths
+}
