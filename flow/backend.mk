@@ -7,6 +7,10 @@
 
 .PHONY: cts groute route eco views picture backend
 
+ifndef CTS_OPTIONS
+$(error CTS_OPTIONS is unset: include tools/backend_options.mk ahead of this file)
+endif
+
 BE_BUILD  ?= build/be
 SHIFT_SDC ?= constraints/shift.sdc
 OPENROAD  ?= openroad
