@@ -8,7 +8,7 @@ package fti_pkg;
   // ---------------------------------------------------------------------------
   // Filter size
   // ---------------------------------------------------------------------------
-  localparam int TAPS    = 10;
+  localparam int TAPS    = 12;
   localparam int CENTER  = ((TAPS - 1) / 2 > TAPS - 6) ? (TAPS - 1) / 2 : TAPS - 6;
   localparam int WIN     = TAPS + 3;
   localparam int LATENCY = 10;
