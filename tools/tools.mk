@@ -31,3 +31,10 @@ layout = env RESULT=$(1) $(4) laypnr -threads $(THREADS) -exit $(2) > $(1)/$(3).
 # Equivalence: $(call equivalence,RESULT_DIR,NETLIST,STAGES_DIR,RTL_FILES)
 # ------------------------------------------------------------------------------
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
+
+# ------------------------------------------------------------------------------
+# Four-state simulation: the checks fill in {top} and {files}
+# ------------------------------------------------------------------------------
+# Netlists run from an all-unknown start with the kit's cell models, without
+# specify blocks. Four threads at most.
+FOUR_STATE_SIM = poppy sim --threads 4 -nospecify --top {top} -f {files}
