@@ -31,8 +31,12 @@ BE_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_
 # ------------------------------------------------------------------------------
 # Hold is repaired 15 ps past zero at the fast corner, for the step from
 # estimated to extracted wires and for the flat timing of the ASIC.
-HOLD_MARGIN      := 15
-ROUTE_ADJUSTMENT := 0.25
+HOLD_MARGIN := 15
+
+# Share of the routing capacity held back in global routing, below and above
+# M4
+ROUTE_ADJUSTMENT_LOW  := 0.25
+ROUTE_ADJUSTMENT_HIGH := 0.10
 
 # The clock tree is built to the clock-pin slew limit of the typical corner
 # at the slow one, and its skew is bounded by the limit on port registers.
@@ -57,10 +61,10 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
 groute: $(GROUTE_DIR)/groute.odb
 
 $(GROUTE_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$(CTS_DIR)/cts.odb $(BE_COMMON) $(FLOW_SCRIPTS)/groute.tcl,$(LAYOUT_VERSION) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT))
+	$(call stamp,$(CTS_DIR)/cts.odb $(BE_COMMON) $(FLOW_SCRIPTS)/groute.tcl,$(LAYOUT_VERSION) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH))
 
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha
-	$(call layout,$(GROUTE_DIR),$(FLOW_SCRIPTS)/groute.tcl,groute,$(BE_ENV) INPUT=$(CTS_DIR)/cts.odb HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
+	$(call layout,$(GROUTE_DIR),$(FLOW_SCRIPTS)/groute.tcl,groute,$(BE_ENV) INPUT=$(CTS_DIR)/cts.odb HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_ADJUSTMENT_LOW=$(ROUTE_ADJUSTMENT_LOW) ROUTE_ADJUSTMENT_HIGH=$(ROUTE_ADJUSTMENT_HIGH))
 	@cat $(GROUTE_DIR)/groute_before.summary $(GROUTE_DIR)/groute.summary
 
 # ------------------------------------------------------------------------------

@@ -45,8 +45,10 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
-# Each SRAM takes the leaf nearest its clock pin among the leaves grown from
-# its own net, so that it is clocked with the registers around it.
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
+# pin, fed from the same net, so that it is clocked at the level of the
+# registers around it. A clock pin of 25 fF hung on the leaf itself would
+# slow that leaf's edge past the slew limit.
 proc tree_leaves {net} {
     set leaves {}
     set front [list $net]
@@ -77,30 +79,48 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach {pin root} $macro_clocks {
-    set box [[$pin getInst] getBBox]
+    set macro [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
     if {!$found} {
-        set pin_x [$box xMin]
-        set pin_y [$box yMin]
+        error "clock pin of [$macro getName] has no shape"
     }
-    set best ""
+    set leaf_buffer ""
     set best_distance 0
     foreach leaf [tree_leaves $root] {
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set driver [[$leaf getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+        if {$leaf_buffer eq "" || $distance < $best_distance} {
+            set leaf_buffer $driver
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        error "no register leaf under [$root getName] for [[$pin getInst] getName]"
+    if {$leaf_buffer eq ""} {
+        error "no register leaf under [$root getName] for [$macro getName]"
     }
-    $pin connect $best
-    puts [format "macro clock: %-40s on %-30s %6.1f um from its driver" \
-        [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    foreach input [$leaf_buffer getITerms] {
+        if {[$input isInputSignal]} {
+            set feed [$input getNet]
+        }
+    }
+
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+    puts [format "macro clock: %-40s beside %-24s %6.1f um away" \
+        [$macro getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
