@@ -119,3 +119,8 @@ ci-flow: global_place equivalence
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan \
 	       $(FLOW_BUILD)/pdn $(FLOW_BUILD)/global_place $(FLOW_BUILD)/place $(FLOW_BUILD)/equivalence
+
+# ------------------------------------------------------------------------------
+# The project's own checks
+# ------------------------------------------------------------------------------
+include checks/checks.mk
