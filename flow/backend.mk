@@ -19,11 +19,11 @@ CTS_DIR    := $(BE_BUILD)/cts
 GROUTE_DIR := $(BE_BUILD)/groute
 ROUTE_DIR  := $(BE_BUILD)/route
 ECO_DIR    := $(BE_BUILD)/eco
-VIEWS_DIR  := $(BE_BUILD)/views
+VIEWS_DIR  ?= $(BE_BUILD)/views
 
 DESIGN := feldspar_fti
 
-BE_COMMON = $(FLOW_SCRIPTS)/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk $(FLOW_SCRIPTS)/backend.mk
+BE_COMMON = $(FLOW_SCRIPTS)/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/backend_options.mk
 BE_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC)
 
 # ------------------------------------------------------------------------------
@@ -32,6 +32,10 @@ BE_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_
 # Hold is repaired 15 ps past zero at the fast corner, for the step from
 # estimated to extracted wires and for the flat timing of the ASIC.
 HOLD_MARGIN := 15
+
+# On extracted wires the ECO keeps only the few ps that flat timing of the
+# ASIC takes off hold inside the block.
+ECO_HOLD_MARGIN := 5
 
 # Share of the routing capacity held back in global routing, below and above
 # M4
@@ -87,10 +91,10 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 eco: $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/route.odb $(BE_COMMON) $(FLOW_SCRIPTS)/eco.tcl,$(LAYOUT_VERSION) $(HOLD_MARGIN))
+	$(call stamp,$(ROUTE_DIR)/route.odb $(BE_COMMON) $(FLOW_SCRIPTS)/eco.tcl,$(LAYOUT_VERSION) $(ECO_HOLD_MARGIN))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
-	$(call layout,$(ECO_DIR),$(FLOW_SCRIPTS)/eco.tcl,eco,$(BE_ENV) INPUT=$(ROUTE_DIR)/route.odb HOLD_MARGIN=$(HOLD_MARGIN))
+	$(call layout,$(ECO_DIR),$(FLOW_SCRIPTS)/eco.tcl,eco,$(BE_ENV) INPUT=$(ROUTE_DIR)/route.odb HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	@cat $(ECO_DIR)/eco_before.summary $(ECO_DIR)/eco.summary
 
 # ------------------------------------------------------------------------------
