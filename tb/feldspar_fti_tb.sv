@@ -829,7 +829,8 @@ module feldspar_fti_tb;
       position = pointer % (4 * length);
       words[position / 4][8*(position % 4) +: 8] = pick(0, 1) ? 8'sd127 : -8'sd128;
     end
-    // Verilator 5.046 passed zero when this expression was a constructor argument.
+    // A variable carries the descriptor, because Verilator 5.046 passed zero
+    // when this expression was a constructor argument.
     descriptor = encode(pointer, phase, length) | extra;
     item = new(segment_index, descriptor, words);
     segment_index++;
