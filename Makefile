@@ -5,6 +5,7 @@
 # depends on a stamp of input hashes that is rewritten only when it differs.
 
 include tools/tools.mk
+include tools/backend_options.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global_place place equivalence ci-flow clean-flow FORCE
@@ -31,7 +32,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-all: place
+all: views
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -124,3 +125,8 @@ clean-flow:
 # The project's own checks
 # ------------------------------------------------------------------------------
 include checks/checks.mk
+
+# ------------------------------------------------------------------------------
+# Back end: clock trees, routing, ECO and hand-off views
+# ------------------------------------------------------------------------------
+include flow/backend.mk

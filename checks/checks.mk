@@ -14,10 +14,10 @@ DESIGN_JSON     ?= design.json
 CHECK_PLACED_DB ?= $(FLOW_BUILD)/global_place/global_place.odb
 CHECK_FINAL_DB  ?= $(BACKEND_BUILD)/eco/eco.odb
 CHECK_FINAL_DEF ?= $(BACKEND_BUILD)/eco/eco.def
-CHECK_NETLIST   ?= $(BACKEND_BUILD)/finish/feldspar_fti.v
+CHECK_NETLIST   ?= $(BACKEND_BUILD)/views/feldspar_fti.v
 CHECK_SDC       ?= $(FUNC_SDC)
-CHECK_SPEF_SS   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ss.spef
-CHECK_SPEF_FF   ?= $(BACKEND_BUILD)/finish/feldspar_fti_ff.spef
+CHECK_SPEF_SS   ?= $(BACKEND_BUILD)/views/feldspar_fti_ss.spef
+CHECK_SPEF_FF   ?= $(BACKEND_BUILD)/views/feldspar_fti_ff.spef
 
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

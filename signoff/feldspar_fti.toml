@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/flow/final/feldspar_fti.def"
-gds   = "build/flow/final/feldspar_fti.gds"
+def   = "build/be/eco/eco.def"
+gds   = "build/be/views/feldspar_fti.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
