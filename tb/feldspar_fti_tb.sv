@@ -277,8 +277,10 @@ module feldspar_fti_tb;
       desc_valid <= 1'b0;
       seg_valid  <= 1'b0;
     end else begin
+      // No stall in the first cycle after a reset, which must take an offer
       if (!desc_offering) begin
-        if (desc_next < source.size() && !chance(random_core, source_stall)) begin
+        if (desc_next < source.size() &&
+            (cycle == core_release_cycle || !chance(random_core, source_stall))) begin
           desc_offering = 1'b1;
           desc_valid    <= 1'b1;
           desc_data     <= source[desc_next].descriptor;
@@ -291,7 +293,8 @@ module feldspar_fti_tb;
         while (word_segment < source.size() && source[word_segment].fields.length == 0) begin
           word_segment++;
         end
-        if (word_segment < source.size() && !chance(random_core, source_stall)) begin
+        if (word_segment < source.size() &&
+            (cycle == core_release_cycle || !chance(random_core, source_stall))) begin
           word_offering = 1'b1;
           seg_valid     <= 1'b1;
           seg_data      <= source[word_segment].words[word_next];
