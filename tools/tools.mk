@@ -38,3 +38,9 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
 # Netlists run from an all-unknown start with the kit's cell models, without
 # specify blocks. Four threads at most.
 FOUR_STATE_SIM = poppy sim --threads 4 -nospecify --top {top} -f {files}
+
+# ------------------------------------------------------------------------------
+# Simulation of a self-checking program: $(call simulate,TOP,FILES)
+# ------------------------------------------------------------------------------
+# Exits non-zero on $error or a failed assertion.
+simulate = poppy sim --top $(1) $(2)
