@@ -44,3 +44,13 @@ FOUR_STATE_SIM = poppy sim --threads 4 -nospecify --top {top} -f {files}
 # ------------------------------------------------------------------------------
 # Exits non-zero on $error or a failed assertion.
 simulate = poppy sim --top $(1) $(2)
+
+# ------------------------------------------------------------------------------
+# Presence of the installed tools, for CI
+# ------------------------------------------------------------------------------
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck openroad signoff klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d "$(PLATFORM_DIR)" || { echo "missing platform: $(PLATFORM_DIR)"; exit 1; }
