@@ -4,6 +4,8 @@
 # A stage reruns only when the content of its inputs changes: each stage
 # depends on a stamp of input hashes that is rewritten only when it differs.
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/backend_options.mk
 
@@ -116,6 +118,35 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 # that matches nothing, an unconstrained endpoint, an illegal macro and an
 # unconnected supply pin; the netlist must then prove equal to the RTL.
 ci-flow: global_place equivalence
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The test command of the README. Every step runs, and the last line counts them.
+CI_BUILD   ?= build/ci
+CI_STEPS   := ci-function ci-model ci-flow check-floorplan check-xprop-rtl ci-early
+SIGNOFF_CFG = signoff/feldspar_fti.toml
+MODEL_FILES = rtl/fti_pkg.sv model/fti_model_pkg.sv model/fti_model_check.sv
+
+.PHONY: ci ci-function ci-model ci-early signoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+
+ci-model:
+	$(call simulate,fti_model_check,$(MODEL_FILES))
+
+ci-early: global_place
+	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DIR)/global_place.def --out $(CI_BUILD)/early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan \
