@@ -165,7 +165,7 @@ module feldspar_fti_tb;
   initial begin
     #1;
     #(watchdog_ns);
-    finish_run($sformatf("watchdog at %0t ns", $realtime));
+    finish_run($sformatf("watchdog at %0.1f ns", $realtime));
   end
 
   // ===========================================================================
@@ -1557,6 +1557,7 @@ module feldspar_fti_tb;
       "reset_xfer": watchdog_ns = 400000.0;
       default:      watchdog_ns = 100000.0;
     endcase
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
 
     // Both resets start asserted, except where the run picks their order
     if (test_name == "reset_both") begin
