@@ -299,9 +299,13 @@ output stage. The queue may still hold descriptors.
 The reset timing and the minimum lengths are given in the specification,
 section 8. While the core's internal reset is asserted, ``desc_ready``,
 ``seg_ready`` and ``out_valid`` are low in every cycle, so no descriptor or
-word is taken, ``out_data`` is zero and the markers are low. After the
-release, ``desc_ready`` rises within three cycles when ``CTRL.enable`` is set,
-and ``seg_ready`` stays low until the writer holds a descriptor. While the
+word is taken, ``out_data`` is zero and the markers are low. The internal
+reset is asserted from the second rising edge of ``clk`` at which ``rst_n`` is
+sampled low, and released at the second rising edge at which it is sampled
+high. With R the first cycle without internal reset, ``CTRL.enable`` set and
+the queue empty, ``desc_ready`` is low in cycles R and R+1 and high from cycle
+R+2, because the enable passes its own synchronizer again after the reset.
+``seg_ready`` stays low until the writer holds a descriptor. While the
 ring's internal reset is asserted, every ``ring_out`` field is zero and frames
 on ``ring_in`` are dropped. The first frame after the release is handled as
 usual.
@@ -388,9 +392,9 @@ below, or the order is stated to be free.
 |                                | is kept                                          |
 +--------------------------------+--------------------------------------------------+
 | Descriptor or word offered in  | Taken only once its ready is high.               |
-| the first cycle after a core   | ``desc_ready`` rises within three cycles of the  |
-| reset                          | release when ``CTRL.enable`` is set, and         |
-|                                | ``seg_ready`` waits for a descriptor             |
+| the first cycle after a core   | ``desc_ready`` rises in cycle R+2 (section 6)    |
+| reset                          | when ``CTRL.enable`` is set, and ``seg_ready``   |
+|                                | waits for a descriptor                           |
 +--------------------------------+--------------------------------------------------+
 | Core reset during an indirect  | The write is done once or twice with the same    |
 | write                          | data. Busy stays set while the core is in reset, |
