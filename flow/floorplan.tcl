@@ -86,13 +86,19 @@ set coef_width   [snap [expr {max(0.26 * $width, 2 * $coef_macro + $channel)}] $
 set record_width [snap [expr {max(0.17 * $width, 2 * $record_macro + $channel)}] $site_width]
 set unroll_width [snap [expr {0.06 * $width}] $site_width]
 
+# u_coef_hi and the lo banks stand back to back. A gap of two halos keeps
+# their M4 shapes apart and leaves no row piece between them that would need
+# taps of its own.
+set block_gap [expr {ceil(2 * $halo / $site_width) * $site_width}]
+
 set coef_west   [expr {$margin + $input_width}]
-set record_west [expr {$coef_west + $coef_width}]
+set coef_east   [expr {$coef_west + $coef_width}]
+set record_west [expr {$coef_east + $block_gap}]
 set record_east [expr {$record_west + $record_width}]
 set unroll_east [expr {$record_east + $unroll_width}]
 
-puts [format "Regions: input %.2f, coefficients %.2f, records %.2f, unroller %.2f, interpolator and output %.2f um" \
-    $input_width $coef_width $record_width $unroll_width [expr {$width - ($unroll_east - $margin)}]]
+puts [format "Regions: input %.2f, coefficients %.2f, gap %.2f, records %.2f, unroller %.2f, interpolator and output %.2f um" \
+    $input_width $coef_width $block_gap $record_width $unroll_width [expr {$width - ($unroll_east - $margin)}]]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -116,7 +122,7 @@ set bank1_y [expr {$south + ceil(42.0 / 2.16) * 2.16}]
 place_macro -exact -macro_name [macro_named *u_coef_lo*] -orientation MY \
     -location [list $coef_west $south]
 place_macro -exact -macro_name [macro_named *u_coef_hi*] -orientation R0 \
-    -location [list [expr {$margin + [snap [expr {$record_west - $margin - $coef_macro}] $site_width]}] $south]
+    -location [list [expr {$margin + [snap [expr {$coef_east - $margin - $coef_macro}] $site_width]}] $south]
 
 set bank_hi_x [expr {$margin + [snap [expr {$record_east - $margin - $record_macro}] $site_width]}]
 place_macro -exact -macro_name [macro_named *u_bank0_lo*] -orientation MY \
@@ -141,7 +147,7 @@ foreach inst [$block getInsts] {
 # again within the same stretches.
 
 odb::dbDoubleProperty_create $block ring_pins_from $coef_west
-odb::dbDoubleProperty_create $block ring_pins_to   $record_west
+odb::dbDoubleProperty_create $block ring_pins_to   $coef_east
 odb::dbDoubleProperty_create $block core_pins_from $record_east
 odb::dbDoubleProperty_create $block core_pins_to   [expr {min($unroll_east + 0.4 * $width, $margin + $width)}]
 source [file dirname [info script]]/pins.tcl
