@@ -11,6 +11,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each port that switches gets a buffer of its own, placed at its pin, so the
+# load seen from outside and the port paths stay the same whatever logic is
+# behind the port. The clock ports get the roots of their trees instead.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
