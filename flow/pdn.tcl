@@ -26,11 +26,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # The ASIC's bumps stand on a 40 um grid for each net, VDD from (20, 20) um of
 # the die corner and VSS half a pitch further in both directions. Straps at a
-# fifth of that pitch, VDD first, put a strap of each net right under the
-# centre of each of its own bumps.
+# seventh of that pitch, VDD first, put three straps of each net wholly under
+# each of its own 16 um bumps, the middle one right under the bump centre.
 set bump_pitch 40.0
 set vdd_bump_x 20.0
-set m9_pitch   [expr {$bump_pitch / 5}]
+set m9_pitch   [expr {$bump_pitch / 7}]
 set core_x     [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
 set m9_offset  [expr {fmod($vdd_bump_x - $core_x, $m9_pitch)}]
 
@@ -61,8 +61,9 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # Macro straps
 # ------------------------------------------------------------------------------
 # The macros take their supply on M4 stripes. M5 straps cross those stripes,
-# and M6 and M7 carry them up to the M8 mesh. V6 cuts need a 78 nm pitch to
-# keep their spacing rule.
+# and M6 and M7 carry them up to the M8 mesh. The M6 straps stand 5 um apart
+# to leave M6 tracks for the signals that cross the record banks. V6 cuts need
+# a 78 nm pitch to keep their spacing rule.
 define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeram_256x128} \
     -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid macros -layer M5 -width 0.12  -pitch 1.92  -offset 0.5
