@@ -1,11 +1,11 @@
 # ==============================================================================
-# backend.mk : clock tree, routing, ECO and hand-off views
+# backend.mk : clock tree, routing, ECO, Vt recovery and hand-off views
 # ==============================================================================
 # Included by the Makefile after tools/tools.mk. Each stage starts from the
 # database of the one before and reruns only when the stamp of its inputs
 # changes.
 
-.PHONY: cts groute route eco views picture backend
+.PHONY: cts groute route eco vt_recovery views picture backend
 
 ifndef CTS_OPTIONS
 $(error CTS_OPTIONS is unset: include tools/backend_options.mk ahead of this file)
@@ -19,6 +19,7 @@ CTS_DIR    := $(BE_BUILD)/cts
 GROUTE_DIR := $(BE_BUILD)/groute
 ROUTE_DIR  := $(BE_BUILD)/route
 ECO_DIR    := $(BE_BUILD)/eco
+VT_DIR     := $(BE_BUILD)/vt_recovery
 VIEWS_DIR  ?= $(BE_BUILD)/views
 
 DESIGN := feldspar_fti
@@ -41,6 +42,11 @@ ECO_HOLD_MARGIN := 5
 # M4
 ROUTE_ADJUSTMENT_LOW  := 0.25
 ROUTE_ADJUSTMENT_HIGH := 0.10
+
+# Swaps to RVT keep 10 ps of setup slack, about 1% of the period, and the
+# hold margin of the ECO.
+VT_SETUP_MARGIN := 10
+VT_HOLD_MARGIN  := $(ECO_HOLD_MARGIN)
 
 # The clock tree is built to the clock-pin slew limit of the typical corner
 # at the slow one, and its skew is bounded by the limit on port registers.
@@ -86,8 +92,6 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
-# Its database and DEF are the final layout, also where nothing was left to
-# repair.
 eco: $(ECO_DIR)/eco.odb
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/route.odb FORCE
@@ -98,6 +102,20 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
 	@cat $(ECO_DIR)/eco_before.summary $(ECO_DIR)/eco.summary
 
 # ------------------------------------------------------------------------------
+# Vt recovery on the closed database
+# ------------------------------------------------------------------------------
+# Its database and DEF are the final layout, also where no cell could be
+# swapped.
+vt_recovery: $(VT_DIR)/vt_recovery.odb
+
+$(VT_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$(ECO_DIR)/eco.odb $(BE_COMMON) $(FLOW_SCRIPTS)/vt_recovery.tcl $(FLOW_SCRIPTS)/report_vt.tcl,$(LAYOUT_VERSION) $(VT_SETUP_MARGIN) $(VT_HOLD_MARGIN))
+
+$(VT_DIR)/vt_recovery.odb: $(VT_DIR)/inputs.sha
+	$(call layout,$(VT_DIR),$(FLOW_SCRIPTS)/vt_recovery.tcl,vt_recovery,$(BE_ENV) INPUT=$(ECO_DIR)/eco.odb SETUP_MARGIN=$(VT_SETUP_MARGIN) HOLD_MARGIN=$(VT_HOLD_MARGIN))
+	@cat $(VT_DIR)/vt_before.summary $(VT_DIR)/vt_recovery.summary $(VT_DIR)/vt_recovery.txt
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 VIEW_CORNERS := ss tt ff
@@ -106,11 +124,11 @@ views: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) picture
 
 # Netlist, abstract, parasitics and constraints
-$(VIEWS_DIR)/inputs.sha: $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/eco.odb $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl,$(LAYOUT_VERSION))
+$(VIEWS_DIR)/inputs.sha: $(VT_DIR)/vt_recovery.odb FORCE
+	$(call stamp,$(VT_DIR)/vt_recovery.odb $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/inputs.sha
-	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/finish.tcl,finish,$(BE_ENV) INPUT=$(ECO_DIR)/eco.odb)
+	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/finish.tcl,finish,$(BE_ENV) INPUT=$(VT_DIR)/vt_recovery.odb)
 	@cat $(VIEWS_DIR)/finish.summary
 
 # Liberty, one corner a session, from constraints without driving cells,
@@ -123,10 +141,10 @@ $(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
 .PRECIOUS: $(VIEWS_DIR)/lib_%.sha
 
 $(VIEWS_DIR)/lib_%.sha: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/views.sdc FORCE
-	$(call stamp,$(ECO_DIR)/eco.odb $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/$(DESIGN)_$*.spef $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/views.tcl,$(LAYOUT_VERSION) $*)
+	$(call stamp,$(VT_DIR)/vt_recovery.odb $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/$(DESIGN)_$*.spef $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/views.tcl,$(LAYOUT_VERSION) $*)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/lib_%.sha
-	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/views.tcl,views_$*,PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$(ECO_DIR)/eco.odb VIEW_CORNER=$* SDC_VIEWS=$(VIEWS_DIR)/views.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef)
+	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/views.tcl,views_$*,PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$(VT_DIR)/vt_recovery.odb VIEW_CORNER=$* SDC_VIEWS=$(VIEWS_DIR)/views.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef)
 
 # GDS: the kit's cell layouts merged into the routed DEF; the SRAMs have no
 # layout in the kit and stay black boxes
@@ -135,13 +153,13 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(VIEWS_DIR)/gds.sha: $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/eco.def $(FLOW_SCRIPTS)/gds_merge.py,$(LEF_FILES) $(GDS_FILES))
+$(VIEWS_DIR)/gds.sha: $(VT_DIR)/vt_recovery.odb FORCE
+	$(call stamp,$(VT_DIR)/vt_recovery.def $(FLOW_SCRIPTS)/gds_merge.py,$(LEF_FILES) $(GDS_FILES))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/gds.sha
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_merge.py \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --def $(ECO_DIR)/eco.def \
+	    --def $(VT_DIR)/vt_recovery.def \
 	    --lef $(LEF_FILES) \
 	    --gds $(GDS_FILES) \
 	    --allow-empty '^fakeram' \
@@ -151,11 +169,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/gds.sha
 # Picture
 picture: $(VIEWS_DIR)/$(DESIGN).png
 
-$(VIEWS_DIR)/picture.sha: $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/eco.def $(FLOW_SCRIPTS)/picture.tcl,)
+$(VIEWS_DIR)/picture.sha: $(VT_DIR)/vt_recovery.odb FORCE
+	$(call stamp,$(VT_DIR)/vt_recovery.def $(FLOW_SCRIPTS)/picture.tcl,)
 
 $(VIEWS_DIR)/$(DESIGN).png: $(VIEWS_DIR)/picture.sha
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_DIR)/eco.def PICTURE_PNG=$@ \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VT_DIR)/vt_recovery.def PICTURE_PNG=$@ \
 	    $(OPENROAD) -exit $(FLOW_SCRIPTS)/picture.tcl > $(VIEWS_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; tail -5 $(VIEWS_DIR)/picture.log; exit 1; }
