@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def   = "build/be/eco/eco.def"
+def   = "build/be/vt_recovery/vt_recovery.def"
 gds   = "build/be/views/feldspar_fti.gds"
 
 # ------------------------------------------------------------------------------
