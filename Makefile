@@ -148,6 +148,19 @@ ci-model:
 ci-early: global_place
 	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DIR)/global_place.def --out $(CI_BUILD)/early
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Rebuilds every stage whose inputs changed, then runs the whole sign-off and
+# the project's own checks. Both always run; either failing fails the target.
+SIGNOFF_OUT ?= build/signoff/feldspar_fti
+
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/scan \
 	       $(FLOW_BUILD)/pdn $(FLOW_BUILD)/global_place $(FLOW_BUILD)/place $(FLOW_BUILD)/equivalence
