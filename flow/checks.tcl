@@ -21,6 +21,14 @@ foreach line [split $setup_log \n] {
     if {$line eq ""} continue
     if {[regexp {^(\S+)/SI$} $line -> flop]} {
         set net [[[$block findInst $flop] findITerm SI] getNet]
+        # Once placed, the port reaches SI through its port buffer
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$driver getMaster] getType] eq "CORE"
+                    && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm A] getNet]
+            }
+        }
         if {[llength [$net getBTerms]] && [string match {scan_in\[*\]} [[lindex [$net getBTerms] 0] getName]]} {
             continue
         }

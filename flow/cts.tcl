@@ -150,6 +150,18 @@ report_net scan_en > $stage_dir/scan_en.rpt
 # Setup is closed at the slow corner and hold at the fast one in one pass.
 # The hold margin covers the gap to extracted wires.
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Timing repair takes the scan enable tree for a constant net and may
+# rebuild it past the slew limit, so it is repaired once more.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+estimate_parasitics -placement
+repair_design
+read_constraints 1
+estimate_parasitics -placement
+
 detailed_placement
 check_placement -verbose -report_file_name $stage_dir/cts_placement.rpt
 
