@@ -78,3 +78,30 @@ reason = "read holding register, held while the synchronized acknowledge is high
 scheme = "qualified"
 from   = ["u_snapshot_core.snapshot"]
 reason = "status snapshot, held while the synchronized acknowledge is high"
+
+# ------------------------------------------------------------------------------
+# Static drop
+# ------------------------------------------------------------------------------
+# Feed points at the bumps that the specification assumes over the block:
+# VDD at (20 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j) um from the die
+# origin, 16 um pads. Each point lies on one of the three M9 straps of the
+# pad's own net that pass wholly under the pad, on the pad's centre line.
+[power]
+sources.VDD = [
+    ["M9", 14.285, 20.0], ["M9", 19.999, 20.0], ["M9", 25.713, 20.0],
+    ["M9", 14.285, 60.0], ["M9", 19.999, 60.0], ["M9", 25.713, 60.0],
+    ["M9", 54.283, 20.0], ["M9", 59.997, 20.0], ["M9", 65.711, 20.0],
+    ["M9", 54.283, 60.0], ["M9", 59.997, 60.0], ["M9", 65.711, 60.0],
+    ["M9", 94.281, 20.0], ["M9", 99.995, 20.0], ["M9", 105.709, 20.0],
+    ["M9", 94.281, 60.0], ["M9", 99.995, 60.0], ["M9", 105.709, 60.0],
+    ["M9", 134.279, 20.0], ["M9", 139.993, 20.0], ["M9", 145.707, 20.0],
+    ["M9", 134.279, 60.0], ["M9", 139.993, 60.0], ["M9", 145.707, 60.0],
+]
+sources.VSS = [
+    ["M9", 34.284, 40.0], ["M9", 39.998, 40.0], ["M9", 45.712, 40.0],
+    ["M9", 34.284, 80.0], ["M9", 39.998, 80.0], ["M9", 45.712, 80.0],
+    ["M9", 74.282, 40.0], ["M9", 79.996, 40.0], ["M9", 85.710, 40.0],
+    ["M9", 74.282, 80.0], ["M9", 79.996, 80.0], ["M9", 85.710, 80.0],
+    ["M9", 114.280, 40.0], ["M9", 119.994, 40.0], ["M9", 125.708, 40.0],
+    ["M9", 114.280, 80.0], ["M9", 119.994, 80.0], ["M9", 125.708, 80.0],
+]
