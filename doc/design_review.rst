@@ -16,7 +16,8 @@ corrected (Feldspar-FTI plan review, DR-1 to DR-12). A second review covered
 the resets, crossings and control added in the specification (S-1 to S-4). No
 requirement was eased. Each fault is listed below with its failing case, its
 severity, the fix and the testbench run or flow run that covers it.
-Testbench runs are named by their ``+test`` value.
+Testbench runs are named by their ``+test`` value, and flow runs by their
+number in the runs record.
 
 +-------+--------------------------------------+----------+----------------------------------+------------------+
 | Case  | Failing case                         | Severity | Fix                              | Covered by       |
@@ -67,20 +68,25 @@ Testbench runs are named by their ``+test`` value.
 |       | against its pointer. A length of 600 |          | it, and it is counted and        |                  |
 |       | slips 88 words the other way.        |          | flagged.                         |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-7  | At the hand count of 23,000 to       | Serious  | TAPS is set after the first      | first placement  |
-|       | 25,000 cells (about 3,300 um2), 54%  |          | synthesis and the planned size   | run, floorplan   |
-|       | and 2:1 give a core 83.4 um tall,    |          | corrected if still off. The      | check in CI      |
-|       | shorter than the 84 um macros, which |          | outline comes from the measured  |                  |
-|       | can only stand upright.              |          | cell area with a core at least   |                  |
-|       |                                      |          | 88 um tall, and the aspect ratio |                  |
-|       |                                      |          | gives way.                       |                  |
+| DR-7  | At the hand count of 23,000 to       | Serious  | TAPS is set to 12 after the      | runs 01 and 02   |
+|       | 25,000 cells (about 3,300 um2), 54%  |          | first synthesis, and the planned |                  |
+|       | and 2:1 give a core 83.4 um tall,    |          | size is corrected to the         |                  |
+|       | shorter than the 84 um macros, which |          | measured size of about 20,000    |                  |
+|       | can only stand upright.              |          | placed cells, with no logic      |                  |
+|       |                                      |          | added. The outline comes from    |                  |
+|       |                                      |          | the measured cell area with a    |                  |
+|       |                                      |          | core at least 88 um tall, and    |                  |
+|       |                                      |          | the aspect ratio gives way to    |                  |
+|       |                                      |          | 1.81.                            |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-8  | With the products and trees in LVT   | Serious  | RVT for most of the carry-save   | Vt report, from  |
-|       | and SLVT, the other 6,000 to 9,000   |          | trees and final adders. LVT and  | the first        |
-|       | of 50,000 cells cap RVT at 12 to     |          | SLVT only for the macro read,    | placement run on |
-|       | 18%, below the 30% floor.            |          | window, Booth selection and      |                  |
-|       |                                      |          | fan-out buffers, with a budget   |                  |
-|       |                                      |          | by cell class.                   |                  |
+| DR-8  | With the products and trees in LVT   | Serious  | RVT wherever timing allows.      | Vt report, run   |
+|       | and SLVT, the other 6,000 to 9,000   |          | Timing closed with margin, so    | 04               |
+|       | of 50,000 cells cap RVT at 12 to     |          | most of the design is RVT, and   |                  |
+|       | 18%, below the 30% floor.            |          | the Vt recovery stage swaps LVT  |                  |
+|       |                                      |          | and SLVT data cells to RVT where |                  |
+|       |                                      |          | the setup and hold margins       |                  |
+|       |                                      |          | remain. The clock trees stay     |                  |
+|       |                                      |          | LVT.                             |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
 | DR-9  | Window and product registers gated   | Minor    | Every clock gate is open while   | four-state reset |
 |       | by valid keep their clock stopped    |          | its domain is in reset, except   | simulation       |
@@ -94,16 +100,18 @@ Testbench runs are named by their ``+test`` value.
 |       | first functional edge writes a       |          | loaded again after a scan test.  |                  |
 |       | random word.                         |          |                                  |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-11 | The region widths added to 192 um in | Minor    | Widths as shares of the outline, | early sign-off   |
-|       | a 190 um core, the coefficient       |          | with the macro blocks never      | run, floorplan   |
-|       | channel came to 14.56 um, and the    |          | narrower than their macros and a | check in CI      |
-|       | strip above the macros was blocked,  |          | 16 um channel. The strip is open |                  |
-|       | although every row piece takes tap   |          | for the ring node, and the 30 um |                  |
-|       | cells, which wasted about 880 um2    |          | tap rule is checked.             |                  |
-|       | and the ring node's place.           |          |                                  |                  |
+| DR-11 | The region widths added to 192 um in | Minor    | Widths as shares of the outline. | early sign-off   |
+|       | a 190 um core, the coefficient       |          | A macro block whose share cannot | run, floorplan   |
+|       | channel came to 14.56 um, and the    |          | hold its macros and a channel of | check            |
+|       | strip above the macros was blocked,  |          | at least 15 um is widened, and   |                  |
+|       | although every row piece takes tap   |          | two halos separate the           |                  |
+|       | cells, which wasted about 880 um2    |          | coefficient and record blocks.   |                  |
+|       | and the ring node's place.           |          | The strip is open for the ring   |                  |
+|       |                                      |          | node, and the 30 um tap rule is  |                  |
+|       |                                      |          | checked.                         |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-12 | With RVT registers and OCV on clock  | Minor    | Budgets restated with the        | first placement  |
-|       | and data, a cycle leaves about 718   |          | register Vt, and recomputed in   | run              |
+| DR-12 | With RVT registers and OCV on clock  | Minor    | Budgets restated with the        | run 02           |
+|       | and data, a cycle leaves about 718   |          | register Vt, and recomputed in   |                  |
 |       | ps of library delay, an input about  |          | the specification with the scan  |                  |
 |       | 440 ps and an output about 412 ps,   |          | flop (712, 411 and 390 ps).      |                  |
 |       | against 780, 460 and 500 ps first    |          |                                  |                  |
@@ -150,3 +158,19 @@ Testbench runs are named by their ``+test`` value.
 S-1 to S-3 are rated serious because each failing case corrupts the
 coefficient table or every later record without any error shown, as DR-4 and
 DR-6 do.
+
+The checks named in the table, other than the testbench runs, are listed below
+with the script that makes each and the target that runs it. The early
+sign-off run is the sign-off command itself, run on the placed design.
+
+===========================  ==============================  ===============================
+Check                        Script                          Run by
+===========================  ==============================  ===============================
+Vt report                    ``checks/vt_report.py``         ``make signoff``, on the placed
+                                                             and the final design
+Floorplan check              ``checks/floorplan_check.tcl``  ``make ci``
+Early sign-off run                                           ``make ci``
+Four-state reset simulation  ``checks/xprop_reset.py``       ``make ci`` on the RTL,
+                                                             ``make signoff`` on the netlist
+Scan shift simulation        ``checks/scan_shift.py``        ``make signoff``
+===========================  ==============================  ===============================

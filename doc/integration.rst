@@ -37,7 +37,7 @@ North      ``ring_*``, ``ring_clk`` and ``ring_rst_n`` above the coefficient
 
 Each instance is placed in R0, so that its west edge faces the memory
 controller, with its die origin on the ASIC's bump grid as the specification,
-section 12, assumes. The block routes signals on M1 to M7 and uses M8 and M9
+section 12.2, assumes. The block routes signals on M2 to M7 and uses M8 and M9
 for its power mesh, with its supply pins on M9. The top must keep its own
 wires off M8 and M9 over the block.
 
@@ -78,9 +78,9 @@ survives every functional reset.
 The table holds ``TAPS`` 12-bit coefficients (Q1.10) for each of 256 phases,
 and every instance is loaded over the ring. For each phase the host writes
 the taps into ``COEF_DATA0`` onwards, writes the phase into ``COEF_CMD`` with
-bit 8 clear, and reads ``STATUS`` until busy is clear. At ``TAPS`` = 10 that is
-five data writes, one command and a wait for busy, so a full table takes
-about 36 us per instance. Writes made while busy are refused and
+bit 8 clear, and reads ``STATUS`` until busy is clear. With ``TAPS`` = 12 that
+is six data writes, one command and a wait for busy, so a full table takes
+about 38 us per instance. Writes made while busy are refused and
 flagged in ``STATUS.refused``, which the host should check once after loading.
 The table can be read back with bit 8 of ``COEF_CMD`` set.
 
@@ -114,7 +114,7 @@ GDS                 Merged layout of the standard cells. The SRAM macros are
                     references to cells without layout, because the kit
                     supplies none.
 LEF                 Abstract with pins and obstructions for the top's router
-Liberty             Timing view for each corner (SS and FF), written from
+Liberty             Timing view for each corner (SS, TT and FF), written from
                     constraints without driving cells
 Netlist             Final Verilog netlist, scan chains stitched
 SPEF                Parasitics of the final layout for each corner

@@ -83,12 +83,15 @@ listed below by edge.
 | North | ``scan_out``               | out | 9        |          | Chain k leaves at bit k        |
 +-------+----------------------------+-----+----------+----------+--------------------------------+
 
-Every input other than the clocks, resets and test controls is registered at
-the block edge before any logic, and every output comes from a register.
-``desc_ready``, ``seg_ready`` and ``out_valid`` are also gated by the core's
-internal reset. The port budgets below count from the mean clock arrival at
-the registers. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
-10 fF.
+Every input on ``clk`` is registered at the block edge before any logic, and
+every output comes from a register. ``desc_ready``, ``seg_ready`` and
+``out_valid`` are also gated by the core's internal reset. The ring inputs are
+not registered at the edge. They pass the ring node's hop decode, its register
+write decode and the register read before the frame register, which is the
+first register on those ports (section 2.3). The 4 ns input budget leaves
+about 6 ns of the ring cycle for this logic. The port budgets below count from
+the mean clock arrival at the registers. Every port is driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
 
 ================  ==========  =============  ==============
 Ports             Clock       Input delay    Output delay
@@ -114,19 +117,27 @@ source may raise or withdraw valid and change its data in any cycle, since
 only transfer cycles count.
 
 The block holds up to three accepted descriptors, one in the writer and two in
-the queue. ``desc_ready`` is high in a cycle when the core is out of reset,
-the core's copy of ``CTRL.enable`` is set, and the queue has room for a
-descriptor at the end of that cycle.
+the queue. A descriptor transferred in cycle t enters the queue at edge t+2.
+``desc_ready`` is high in cycle n+1 when the core is out of reset in that
+cycle, the core's copy of ``CTRL.enable`` was set in cycle n, and at most one
+descriptor is counted in cycle n. The count takes the entries in the queue,
+a descriptor transferred in cycle n-1, and a transfer that ``desc_ready`` may
+grant in cycle n. A descriptor that the writer takes from the queue in cycle n
+is still counted, so with a full queue ``desc_ready`` rises in the second
+cycle after the writer takes a descriptor, one cycle later than the room in
+the queue would allow. This costs no segment rate, because a valid segment
+takes at least 16 cycles.
 
 ``seg_ready`` is low in every cycle in which the core is in reset or the
 writer holds no descriptor with words still to take. For a valid descriptor it
 is also low while no bank is free for the next word (Feldspar-FTI
 specification, section 5.3). The words of an invalid descriptor wait for no
-bank. The first word of a segment can be transferred at the earliest two
-cycles after its descriptor. With the next descriptor already in the queue and
-a bank free, ``seg_ready`` stays high across the boundary and the next
-segment's first word is taken in the cycle after the last word of the current
-one. Steady back-to-back 512-word traffic therefore has no input bubble.
+bank. When the writer is idle and a bank is free, ``seg_ready`` first rises in
+the third cycle after the descriptor's transfer, so the first word of a
+segment whose descriptor is transferred in cycle t can be transferred in cycle
+t+3 at the earliest. With the next descriptor already in the queue and a bank
+free, ``seg_ready`` stays high across the boundary and the next segment's
+first word is taken in the cycle after the last word of the current one. Steady back-to-back 512-word traffic therefore has no input bubble.
 
 2.2 Output
 ----------
@@ -143,7 +154,8 @@ The cycle of ``out_start`` is fixed by the specification, section 5.4.
 
 The ring carries one frame in every ``ring_clk`` cycle and has no flow
 control. A frame on ``ring_in`` in ring cycle m leaves on ``ring_out`` in
-cycle m+1. The fields of a frame are listed below.
+cycle m+1, so each node adds exactly one ring cycle. The fields of a frame are
+listed below.
 
 =========  =====  =========================================================
 Field      Width  Meaning
@@ -191,8 +203,7 @@ read as zero and ignore writes.
 | Addr    | Name        | Access | Reset    | Fields                                       |
 +=========+=============+========+==========+==============================================+
 | 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x01,   |
-|         |             |        |          | bits 7:0 ``TAPS`` (0x4654_010A at ``TAPS`` = |
-|         |             |        |          | 10)                                          |
+|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_010C            |
 +---------+-------------+--------+----------+----------------------------------------------+
 | 0x01    | CTRL        | RW     | 0        | Bit 0 enable. The writer takes descriptors   |
 |         |             |        |          | only while it is set                         |
@@ -241,9 +252,9 @@ to it, and a set in the same ring cycle as the clear wins.
 
 A staged or read phase word occupies ``COEF_DATA0`` to ``COEF_DATA7``, in which
 register m holds bits 32m+31:32m of the word. Register m thus holds tap 2m in
-bits 11:0 and tap 2m+1 in bits 27:16, for taps below ``TAPS``. A tap reads back
-as its 12-bit value, not sign-extended. At ``TAPS`` = 10 the taps occupy the
-registers below, and the rest read as zero.
+bits 11:0 and tap 2m+1 in bits 27:16. A tap reads back as its 12-bit value,
+not sign-extended. The twelve taps occupy the registers below, and
+``COEF_DATA6`` and ``COEF_DATA7`` read as zero.
 
 =============  ==============  ==============
 Register       Bits 27:16      Bits 11:0
@@ -253,6 +264,7 @@ COEF_DATA1     Tap 3           Tap 2
 COEF_DATA2     Tap 5           Tap 4
 COEF_DATA3     Tap 7           Tap 6
 COEF_DATA4     Tap 9           Tap 8
+COEF_DATA5     Tap 11          Tap 10
 =============  ==============  ==============
 
 4. Indirect coefficient access
@@ -345,8 +357,9 @@ below, or the order is stated to be free.
 |                                | the word read                                    |
 +--------------------------------+--------------------------------------------------+
 | Descriptor and its first word  | The word waits. ``seg_ready`` is low until the   |
-| offered in the same cycle      | writer holds the descriptor, at the earliest two |
-|                                | cycles after the descriptor's transfer           |
+| offered in the same cycle      | writer holds the descriptor, and rises in the    |
+|                                | third cycle after the descriptor's transfer at   |
+|                                | the earliest                                     |
 +--------------------------------+--------------------------------------------------+
 | ``CTRL.enable`` cleared in     | The segment being written completes and is       |
 | mid-segment                    | output as usual. The writer takes no further     |

@@ -66,21 +66,22 @@ The units are listed below in the order of the data flow, west to east.
 2. Parameters
 =============
 
-``TAPS``, the number of taps per phase, is the only sizing parameter. It is 10
-until the first synthesis sets it within 8 to 12 (section 14). The centre tap
-is C = max(floor((TAPS - 1) / 2), TAPS - 6), which keeps the look-ahead
-TAPS - 1 - C at five samples or fewer. The table below gives the derived
-values for each allowed ``TAPS``.
+``TAPS``, the number of taps per phase, is the only sizing parameter. It is 12,
+chosen within the 8 to 12 that the architecture allows after the first
+synthesis (section 14.1). The centre tap is
+C = max(floor((TAPS - 1) / 2), TAPS - 6), which keeps the look-ahead
+TAPS - 1 - C at five samples or fewer. The values that follow from ``TAPS`` are
+listed below.
 
-====  ===  ==========  ==================  =================
-TAPS   C   Look-ahead  Window of a group   Latency (cycles)
-====  ===  ==========  ==================  =================
-8      3   4           11                  10
-9      4   4           12                  10
-10     4   5           13                  10
-11     5   5           14                  10
-12     6   5           15                  10
-====  ===  ==========  ==================  =================
+==================  ===========
+Parameter           Value
+==================  ===========
+``TAPS``            12
+Centre tap C        6
+Look-ahead          5 samples
+Window of a group   15 samples
+Latency             10 cycles
+==================  ===========
 
 3. Data formats
 ===============
@@ -175,10 +176,10 @@ formed once per segment in the coefficient registers, so no adder lies between
 a coefficient register and its multipliers. The products of one lane are
 summed in one carry-save tree with a single carry-propagate adder.
 
-The worked example below uses ``TAPS`` = 10 (C = 4) and a phase whose only
-non-zero taps are h[4] = 768 (0.75) and h[5] = 288 (0.28125), so that
+The worked example below uses a phase whose only non-zero taps are
+h[6] = 768 (0.75) and h[7] = 288 (0.28125), so that
 y[i] = 768 r[i] + 288 r[i+1]. In the coefficient registers this phase is
-written as ``COEF_DATA2`` = 0x0120_0300. The record starts with
+written as ``COEF_DATA3`` = 0x0120_0300. The record starts with
 r[0] to r[4] = 5, -3, -1, 127, 126.
 
 =====  ========  ========  =========  ===================  ======  ===========
@@ -207,10 +208,12 @@ cycle n has valid and ready both high during cycle n and is taken at edge n+1.
 -----------------
 
 The writer takes one descriptor from the queue while ``CTRL.enable`` is set
-and then accepts exactly L words, L as declared. A valid segment is written
-into the bank that the writer owns, word w at word address w, so bank word w
-lives in ``u_bank{b}_lo`` for w < 256 and in ``u_bank{b}_hi`` otherwise, at
-address w mod 256. A word transferred in cycle t is written at the macro in
+and then accepts exactly L words, L as declared. A descriptor transferred in
+cycle t is at the head of the queue in cycle t+2, and an idle writer takes it
+in that cycle when a bank is free for it. A valid segment is written into the
+bank that the writer owns, word w at word address w, so bank word w lives in
+``u_bank{b}_lo`` for w < 256 and in ``u_bank{b}_hi`` otherwise, at address
+w mod 256. A word transferred in cycle t is written at the macro in
 cycle t+2 (address presented in cycle t+2, taken at edge t+3). Valid segments
 use the two banks in turn.
 
@@ -234,10 +237,15 @@ macros, is therefore::
 
 The first term alone applies to the first valid segment after a core reset.
 The sequencer sends its start pulses to the unroller and the coefficient store
-in cycle cycle0 - 1. A bank is free for the writer from cycle cycle0 + L of
-the segment that it held, the cycle after the reader's last address to it.
-Since a word is written two cycles after its transfer, the first word of a
-segment for that bank can be transferred from cycle cycle0 + L - 2.
+in cycle cycle0 - 1.
+
+The writer gets a bank back once three or fewer reads of it remain, that is
+from cycle cycle0 + L - 3 of the segment that it held. It can take the next
+descriptor for that bank in that cycle, so the first word of the new segment
+is transferred in cycle cycle0 + L - 2 at the earliest and written at the
+macro in cycle cycle0 + L or later. A word accepted after the release thus
+reaches the macro at least three cycles later, after the last read in cycle
+cycle0 + L - 1, and a read and a write never meet in one bank.
 
 5.4 Cycle plan
 --------------
@@ -267,10 +275,10 @@ Cycle  Record path                            Coefficient path
        ``out_*`` with ``out_start``
 =====  =====================================  ================================
 
-Group 0 needs r[-C] to r[8] at most, which lie in three words for every value
-of P mod 4, because the window is formed directly from the three newest raw
-words and P mod 4. The latency is therefore 10 cycles for every ``TAPS``,
-pointer and phase. ``out_start`` is high in cycle cycle0 + 10 and ``out_end``
+Group 0 needs r[-6] to r[8]. The samples at negative positions are zero, and
+r[0] to r[8] lie in three words for every value of P mod 4, because the window
+is formed directly from the three newest raw words and P mod 4. The latency is
+therefore 10 cycles for every pointer and phase. ``out_start`` is high in cycle cycle0 + 10 and ``out_end``
 in cycle cycle0 + 9 + L, with ``out_valid`` high in every cycle between. The
 testbench measures the latency as the cycle of ``out_start`` minus cycle0,
 computed with the formula of section 5.3 from the transfers it sees at the
@@ -310,6 +318,9 @@ group. The rules that the host sees are given in the Feldspar-FTI interface.
 7. Clocks and crossings
 =======================
 
+7.1 Clock domains
+-----------------
+
 The block has two clock domains with no phase relation, listed below with
 their targets.
 
@@ -320,6 +331,35 @@ clk         941 ps    Core. Setup uncertainty 28 ps, hold 8 ps, 5% OCV,
                       timed at SS and FF
 ring_clk    10 ns     Register ring and its half of every crossing
 ==========  ========  ==================================================
+
+7.2 Clock trees
+---------------
+
+Both trees are built from LVT buffers and no inverters, so every leaf keeps
+the polarity of its root and an SRAM can hang on any leaf. The tree builder estimates clock wires with the resistance and
+capacitance of M5, which carries the trunks, and aims at a slew of 60 ps at
+the registers at the slow corner with skew bounded to 30 ps. The SRAM clock
+pins are taken off the net while the tree is built and then connected to the
+register tree. Each SRAM clock pin gets a buffer of its own beside the pin,
+fed from the net of the nearest register leaf buffer, so the macros are
+clocked at the level of the registers around them. Hung on the leaf directly,
+the 25 fF of an SRAM clock pin would slow that leaf past the slew aim.
+
+The trees as built are listed below, with the insertion delay and skew that
+the tree builder gives at the slow corner.
+
+============  =====  ==============================  ==================  =====
+Tree          Sinks  Buffers                         Insertion delay     Skew
+============  =====  ==============================  ==================  =====
+``clk``       4,178  169, and one for each of the    223 to 243 ps       20 ps
+                     six SRAMs
+``ring_clk``  246    13                              120 to 127 ps       7 ps
+============  =====  ==============================  ==================  =====
+
+The clock trees stay in LVT through the Vt recovery of section 14.2.
+
+7.3 Crossings
+-------------
 
 Every signal between the domains passes one of the crossings below. Each
 two-flop synchronizer of a control signal has a plain first stage and a second
@@ -443,19 +483,29 @@ test enable is ``scan_en``. The gated register groups are listed below.
 +================================+===========+==========================+=================+
 | Descriptor queue entries       | clk       | Entry write              | Open            |
 +--------------------------------+-----------+--------------------------+-----------------+
+| Coefficient write data         | clk       | Indirect access issue    | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
 | Coefficient next register      | clk       | Prefetch load            | Open            |
 +--------------------------------+-----------+--------------------------+-----------------+
 | Coefficient active registers,  | clk       | Load for group 0 of a    | Open            |
 | one copy per lane              |           | segment                  |                 |
++--------------------------------+-----------+--------------------------+-----------------+
+| Record read register           | clk       | Read in the cycle before | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
+| First-word register            | clk       | Window of group 0        | Open            |
 +--------------------------------+-----------+--------------------------+-----------------+
 | Window register                | clk       | Group valid              | Open            |
 +--------------------------------+-----------+--------------------------+-----------------+
 | Product and tree stage         | clk       | Group valid of the stage | Open            |
 | registers                      |           |                          |                 |
 +--------------------------------+-----------+--------------------------+-----------------+
+| Output data register           | clk       | Group valid              | Open            |
++--------------------------------+-----------+--------------------------+-----------------+
 | Read holding register          | clk       | Indirect read load       | Own enable only |
 +--------------------------------+-----------+--------------------------+-----------------+
 | Snapshot register              | clk       | Snapshot capture         | Own enable only |
++--------------------------------+-----------+--------------------------+-----------------+
+| Ring node frame register       | ring_clk  | Frame in or out          | Open            |
 +--------------------------------+-----------+--------------------------+-----------------+
 | Ring registers (``CTRL``,      | ring_clk  | Write or update          | Open            |
 | ``STATUS``, snapshot shadow)   |           |                          |                 |
@@ -503,74 +553,91 @@ Capture runs the functional paths at the shift clock, which the func mode's
 11.1 Outline
 ------------
 
-The core is a rectangle about twice as wide as it is tall, at 54% starting
-utilization, derived from the cell area A of the first synthesis. The two
-256x128 macros (16.72 x 84 um) and four 256x32 macros (8.36 x 42 um) cover
-4,213 um2 and stand upright, so the core must be at least 88 um tall (84 um
-of macro plus a strip above them). Utilization counts the macros, which gives::
+The core is a rectangle derived from the cell area A of the first synthesis at
+54% utilization. The two 256x128 macros (16.72 x 84 um) and four 256x32
+macros (8.36 x 42 um) cover 4,213 um2 and stand upright, so the core must be
+at least 88 um tall (84 um of macro plus a strip above them). Utilization
+counts the macros, which gives::
 
     H = max(88, sqrt((A + 4213) / (0.54 x 2)))     core height in um
     W = (A + 4213) / (0.54 x H)                    core width in um
 
 H is rounded up to an even number of rows (0.27 um each) and W to whole sites
 (0.054 um). A counts every flop at the size of its scan twin, because the scan
-swap follows the floorplan. Above A = 4,150 um2 the core is exactly 2:1. Below
-it, 54% and the 88 um height are kept and the aspect ratio gives way, reaching
-1.7 at A = 2,900 um2. The plan's hand count gives A of about 3,300 um2, a core
-of about 158 x 88 um and an aspect ratio of 1.8. The die adds a margin of
-2.16 um on every side. The cell area, outline and utilization of the first
-synthesis are in the runs record. The outline is fixed at RTL freeze and never
-grows.
+swap follows the floorplan. The core would be exactly 2:1 only for A above
+4,150 um2. At ``TAPS`` = 12 the first synthesis gives A = 3,377 um2, so 54%
+and the 88 um height are kept and the aspect ratio gives way from 2:1 to 1.81.
+The outline as built is listed below.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Cell area A, at scan size       3,377 um2
+Macro area                      4,213 um2
+Core                            159.732 x 88.020 um (326 rows of 2,958 sites)
+Aspect ratio                    1.81
+Utilization at the floorplan    54.0%
+Die                             164.052 x 92.340 um, a margin of 2.16 um on
+                                every side
+==============================  ==============================================
+
+The outline is frozen with the RTL (section 15) and never grows.
 
 11.2 Regions
 ------------
 
 The regions run west to east in the order of the data flow, so that the wide
-per-cycle buses stay short. The input strip and the unroller take 8% and 6% of
-W. The coefficient and record blocks take 26% and 17% of W, or the width of
-their macros and a 16 um pin channel (49.44 um and 32.72 um) where that is
-larger, which keeps each channel above 15 um. The interpolator and the output
-strip take the rest. The table gives each region's width for the plan's hand
-count.
+per-cycle buses stay short. They set the macro positions and the stretches of
+the north edge that take the pins. The standard cells have no fences, and
+placement puts them by their connections to the macros and ports. The plan
+gave each region a share of the core width. At a core 159.7 um wide, the
+planned 26% and 17% of the coefficient and record blocks cannot hold two
+macros and a 15 um channel, so those blocks were widened to their macros and
+a 16 um channel, rounded down to whole sites. The interpolator gave up the
+difference. A gap of two macro halos (2.43 um) lies between the two blocks, so
+that the record macros do not abut the coefficient macros, and no row piece
+fits in it. The widths as built are listed below.
 
-+--------------------+------------------------+---------------+------------------------------------------+
-| Region             | Width                  | At W = 158 um | Contents                                 |
-+====================+========================+===============+==========================================+
-| Input strip        | 0.08 W                 | 12.6 um       | West port registers, descriptor queue,   |
-|                    |                        |               | writer control                           |
-+--------------------+------------------------+---------------+------------------------------------------+
-| Coefficient block  | max(0.26 W, 49.44 um)  | 49.4 um       | ``u_coef_lo`` (MY) west and              |
-|                    |                        |               | ``u_coef_hi`` (R0) east, facing a 16 um  |
-|                    |                        |               | channel with the prefetch, write data    |
-|                    |                        |               | and next registers                       |
-+--------------------+------------------------+---------------+------------------------------------------+
-| Record block       | max(0.17 W, 32.72 um)  | 32.7 um       | Bank 0 south and bank 1 north, ``lo``    |
-|                    |                        |               | macros (MY) west and ``hi`` macros (R0)  |
-|                    |                        |               | east, facing a 16 um channel with the    |
-|                    |                        |               | bank address, write data and read select |
-+--------------------+------------------------+---------------+------------------------------------------+
-| Unroller           | 0.06 W                 | 9.5 um        | Read registers, first-word register,     |
-|                    |                        |               | window formation and Booth recoding      |
-+--------------------+------------------------+---------------+------------------------------------------+
-| Interpolator       | The rest, less the     | about 49 um   | Four lanes stacked north to south,       |
-|                    | output strip           |               | products west, trees and rounding east   |
-+--------------------+------------------------+---------------+------------------------------------------+
-| Output strip       | about 0.03 W           | about 5 um    | Output registers and port buffers        |
-+--------------------+------------------------+---------------+------------------------------------------+
++--------------------+---------+----------+------------------------------------------+
+| Region             | Planned | As built | Contents                                 |
+|                    | share   |          |                                          |
++====================+=========+==========+==========================================+
+| Input strip        | 8%      | 12.74 um | West port registers, descriptor queue,   |
+|                    |         |          | writer control                           |
++--------------------+---------+----------+------------------------------------------+
+| Coefficient block  | 26%     | 49.41 um | ``u_coef_lo`` (MY) west and              |
+|                    |         |          | ``u_coef_hi`` (R0) east, facing a        |
+|                    |         |          | 15.95 um channel with the prefetch,      |
+|                    |         |          | write data and next registers            |
++--------------------+---------+----------+------------------------------------------+
+| Gap                |         | 2.43 um  | Two macro halos, no rows                 |
++--------------------+---------+----------+------------------------------------------+
+| Record block       | 17%     | 32.67 um | Bank 0 south and bank 1 north, ``lo``    |
+|                    |         |          | macros (MY) west and ``hi`` macros (R0)  |
+|                    |         |          | east, facing a 15.94 um channel with the |
+|                    |         |          | bank address, write data and read select |
++--------------------+---------+----------+------------------------------------------+
+| Unroller           | 6%      | 9.56 um  | Read registers, first-word register,     |
+|                    |         |          | window formation and Booth recoding      |
++--------------------+---------+----------+------------------------------------------+
+| Interpolator and   | 43%     | 52.92 um | Four lanes, then the output registers    |
+| output             |         |          | and port buffers at the east edge        |
++--------------------+---------+----------+------------------------------------------+
 
-The macros stand flush with the south core edge on the placement grid. Every
-macro signal pin lies on one vertical edge on M4, and only R0 and MY are used,
-so each pair of macros faces one shared channel. ``u_coef_hi`` and
-``u_bank0_lo``/``u_bank1_lo`` stand back to back. Bank 0 is the southern pair
-and bank 1 the northern pair of the record block. Only the 32-bit input path
-and the once-per-segment coefficient transfer cross macros, both on M5 to M7.
+The coefficient macros and bank 0 stand flush with the south core edge, and
+bank 1 stands 1.2 um above bank 0. Every macro signal pin lies on one vertical
+edge on M4, and only R0 and MY are used, so each pair of macros faces one
+shared channel. ``u_coef_hi`` and the ``lo`` banks stand back to back across
+the gap. Wires that cross a macro run above it on M5 to M7, where M6 is the
+only east-west layer.
 
-The strip above the macros stays open for cells. The ring node sits under the
-north edge above the coefficient block, in that strip and the north end of the
-coefficient channel, because indirect coefficient access is its widest path.
-The ASAP7 rows take a tap cell at each end of every row piece, including the
-short rows beside the macros, and the 30 um tap distance is checked on the
-floorplan by the early sign-off run.
+The strip above the macros stays open for cells. The ring pins lie above the
+coefficient block, because indirect coefficient access is the ring node's
+widest path, and placement puts the ring node at the north end of the
+coefficient channel. The ASAP7 rows take a tap cell at each end of every row
+piece, including the short rows beside the macros, and further tap cells every
+25 um. The 30 um tap distance is checked on the floorplan by the early
+sign-off run.
 
 11.3 Pins
 ---------
@@ -585,9 +652,32 @@ west and east edges and on M5 on the north edge.
 12. Power grid and static drop
 ==============================
 
-The standard cell rails are on M1 and M2, and the block's mesh is on M8
-(horizontal) and M9 (vertical). Straps on M5 to M7 are placed only over the
-macros, to reach their M4 supply stripes. Signals route on M1 to M7.
+12.1 Grid
+---------
+
+The grid as built is listed below by layer. Signals route on M2 to M7, within
+the specification's M1 to M7, because M1 holds the cell pins and the rails.
+Clock nets route on M4 to M7.
+
+========  ===================================================================
+Layers    Use
+========  ===================================================================
+M1, M2    Standard cell rails along the rows. Where an M9 strap crosses a
+          rail, a stack of vias rises from M2 straight to the strap, with
+          cuts at a 78 nm pitch, so M3 to M7 stay free for signals outside
+          the macros
+M5 to M7  Straps over the macros only, which reach the macros' M4 supply
+          stripes. The M6 straps stand 5 um apart, to leave M6 tracks for
+          the signals that cross the record banks
+M8        Horizontal lines 0.13 um wide, one midway between each pair of
+          rails, with the nets alternating, so no line lies over a rail's
+          via stack
+M9        Vertical straps 1.6 um wide, each net on a pitch of 40/7 um
+          (5.71 um), placed from the bump plan below
+========  ===================================================================
+
+12.2 Static drop
+----------------
 
 The static drop is analysed at the typical corner (0.7 V) with 4 mW for each
 256x32 macro and 9 mW for each 256x128 macro, and the specification's limit
@@ -595,28 +685,29 @@ is 2% per rail, or 14 mV. The limit covers the drop from the bumps to the cell
 rails. The drop in the package and in the ASIC's redistribution above the
 bumps is the top level's own share. The estimate below sets the grid's target.
 
-=====================================  =====================================
-Item                                   Value
-=====================================  =====================================
-Macro power                            34 mW (16 mW record, 18 mW coefficient)
-Logic power (estimate)                 10 to 20 mW
-Rail current                           63 to 77 mA
-Effective grid resistance allowed      0.18 ohm
-Mean power density (158 x 88 um core)  3.2 to 3.9 W/mm2
-Record block                           about 6 W/mm2, the densest region
-=====================================  =====================================
+=======================================  =====================================
+Item                                     Value
+=======================================  =====================================
+Macro power                              34 mW (16 mW record, 18 mW
+                                         coefficient)
+Logic power (estimate)                   10 to 20 mW
+Rail current                             63 to 77 mA
+Effective grid resistance allowed        0.18 ohm
+Mean power density (159.7 x 88.0 core)   3.1 to 3.8 W/mm2
+Record block                             about 6 W/mm2, the densest region
+=======================================  =====================================
 
 The ASIC's bumps are assumed to lie on a regular grid over the block, with a
 40 um pitch for each net and the VSS grid offset by half a pitch in both
 directions. Measured from the lower left corner of the block's die area, VDD
 bumps are centred at (20 + 40i, 20 + 40j) um and VSS bumps at
 (40 + 40i, 40 + 40j) um, for every i, j >= 0 whose 16 um square pad lies
-wholly inside the die. A die of about 160 x 90 um thus gets eight VDD and six
-VSS bumps. The analysis feeds each net at every point where an M9 strap of
-that net crosses the horizontal centre line of one of its pads, so the M9
-straps of each net are spaced to put at least one across every pad of that
-net. The top level places each instance with its die origin on the bump
-grid.
+wholly inside the die. The die of section 11.1 thus gets eight VDD and six
+VSS bumps. The M9 straps stand at a seventh of the bump pitch, starting with
+VDD, so that three straps of each net lie wholly under each pad of that net,
+the middle one under its centre. The analysis feeds each net on these three
+straps at the horizontal centre line of each of its pads. The top level
+places each instance with its die origin on the bump grid.
 
 13. Timing budgets
 ==================
@@ -648,74 +739,82 @@ Register to macro input            704          (941 - 28 - 50 - 10) / 1.05
 
 Each figure is 1 to 7% below the plan's (718, 440, 412 and 620 ps), because
 the scan flop's setup and the clock OCV at the ports are counted. Every input
-and output is registered at the edge, so the port paths hold only wire and
-buffers and keep most of their budget. SLVT flops give
-about 57 ps more per stage (67.5 ps clock-to-output, 25 ps setup). At FF, a
-register drives a macro input in about 48 ps, against 58 ps of hold and
-uncertainty, so each macro input needs 10 to 30 ps of added hold delay,
-depending on the clock skew to the macro.
+and output on ``clk`` is registered at the edge, so the port paths hold only
+wire and buffers and keep most of their budget. The ring inputs pass logic
+before their first register (Feldspar-FTI interface, section 1), which the
+ring cycle leaves ample room for. SLVT flops give about 57 ps more per stage
+(67.5 ps clock-to-output, 25 ps setup). At FF, a register drives a macro input
+in about 48 ps, against 58 ps of hold and uncertainty, so each macro input
+needs 10 to 30 ps of added hold delay, depending on the clock skew to the
+macro.
 
-14. Size and Vt budget
-======================
+14. Size and Vt
+===============
 
 14.1 Cell count
 ---------------
 
-The Feldspar-FTI requirements estimate about 50,000 placed cells. A count of
-the datapath by hand gives only 23,000 to 25,000 cells at ``TAPS`` = 10, and
-each tap across the four lanes adds about 1,500. ``TAPS`` is set from the
-first synthesis, within 8 to 12, to come nearest the planned size. If the
-design is still off it, the planned size here is corrected to the measured
-count, and nothing is added to reach it. Scan flops, clock gates, OCV and
-uncertainty are in from the first run. The measured count is in the runs
-record.
+The Feldspar-FTI requirements estimated about 50,000 placed cells and left
+``TAPS`` to be set within 8 to 12 after the first synthesis, to come nearest
+that size. The first synthesis, at 941 ps with scan-ready flops and the clock
+gates in, gave the counts below (runs record, run 01).
+
+======  ===========================
+TAPS    Cells after synthesis
+======  ===========================
+8       13,132
+10      15,681
+12      18,017
+======  ===========================
+
+No value of ``TAPS`` comes near 50,000, so it was set to 12, the nearest. The
+planned size is corrected to the measured size, about 20,000 placed cells at
+``TAPS`` = 12. No logic was added to reach the old estimate. A count of the
+datapath by hand had already given only 23,000 to 25,000 cells at
+``TAPS`` = 10.
 
 14.2 Vt shares
 --------------
 
 The specification's Vt mix is at most 35% SLVT and at least 30% RVT by cell
-count, with LVT for the rest. Timing is closed first and the design is then
-brought to this mix with setup and hold still met. The datapath dominates the
-count, so the carry-save trees and final adders must run mostly in RVT. The
-five arithmetic stages leave about twice the delay that an RVT tree needs. The
-budget below is set by cell class from the hand count at ``TAPS`` = 10.
+count, with LVT for the rest. Timing is closed first, and the design is then
+brought to this mix with setup and hold still met. The plan budgeted the Vt by
+cell class, with LVT and SLVT in the product selection, the window formation
+and the fan-out buffers. Timing closed with margin on RVT cells, so most of
+the design is RVT, and the mix is met both before and after the Vt recovery
+below. The budget as built is listed below by cell class.
 
-+------------------------------------------+---------+----------------------------------+
-| Cell class                               | Cells   | Vt                               |
-+==========================================+=========+==================================+
-| Carry-save trees, final adders, rounding | 7,800   | RVT, with LVT on at most a fifth |
-| and saturation                           |         | for the paths that need it       |
-+------------------------------------------+---------+----------------------------------+
-| Partial product selection                | 4,800   | LVT, with SLVT on the slowest    |
-|                                          |         | quarter                          |
-+------------------------------------------+---------+----------------------------------+
-| Registers, clock gates and synchronizers | 4,100   | RVT                              |
-| of the core                              |         |                                  |
-+------------------------------------------+---------+----------------------------------+
-| Hold buffers at the macro inputs         | 2,000   | RVT                              |
-+------------------------------------------+---------+----------------------------------+
-| Control (queue, writer, sequencer,       | 1,500   | RVT                              |
-| addresses, counters)                     |         |                                  |
-+------------------------------------------+---------+----------------------------------+
-| Ring node, registers and crossings       | 1,100   | RVT                              |
-+------------------------------------------+---------+----------------------------------+
-| Fan-out buffers of the Booth digits and  | 1,100   | SLVT                             |
-| coefficient copies                       |         |                                  |
-+------------------------------------------+---------+----------------------------------+
-| Window formation and Booth recoding      | 900     | SLVT                             |
-+------------------------------------------+---------+----------------------------------+
-| Coefficient store logic (write masking,  | 400     | LVT                              |
-| access select)                           |         |                                  |
-+------------------------------------------+---------+----------------------------------+
-| Macro read path (address drivers, read   | 300     | SLVT                             |
-| select)                                  |         |                                  |
-+------------------------------------------+---------+----------------------------------+
-| Total                                    | 24,000  | RVT 14,940, LVT 5,560, SLVT      |
-|                                          |         | 3,500                            |
-+------------------------------------------+---------+----------------------------------+
++------------------------------------------+------------------------------------------+
+| Cell class                               | Vt as built                              |
++==========================================+==========================================+
+| Registers and synchronizers              | RVT                                      |
++------------------------------------------+------------------------------------------+
+| Datapath, control, ring node and port    | RVT, except a few LVT cells whose swap   |
+| buffers                                  | would cost the setup margin              |
++------------------------------------------+------------------------------------------+
+| Hold buffers                             | RVT                                      |
++------------------------------------------+------------------------------------------+
+| Clock tree buffers of both clocks, with  | LVT                                      |
+| the SRAM clock buffers                   |                                          |
++------------------------------------------+------------------------------------------+
+| Clock gates                              | As timing repair left them, mostly LVT   |
+|                                          | and SLVT                                 |
++------------------------------------------+------------------------------------------+
 
-The planned mix is about 62% RVT, 23% LVT and 15% SLVT, which leaves about
-4,900 cells of SLVT for timing repair before the cap, and keeps the RVT floor
-even if every tree cell moved to LVT. The shares by cell count and by area are
-measured from the first placement on by the Vt report and kept in the runs
-record.
+The Vt recovery stage runs on the routed database after the ECO. It swaps
+each LVT or SLVT data cell in place to its RVT twin of the same footprint,
+SLVT first and, within each Vt, the cells with the most slack first. A swap
+is kept only where 47 ps of setup slack (5% of the period) at the slow corner
+and the ECO's hold margin remain, in both modes. The wires do not change. Cells
+that drive a clock, the tree buffers and the clock gates, stay as they are.
+The Vt report gives the shares by cell count and by area on the placed and on
+the final design, and fails the final design when the mix is missed. The
+measured shares before and after the Vt recovery, with the slack at both
+corners, are in the runs record (run 04).
+
+15. RTL freeze
+==============
+
+The RTL is frozen at this point, with ``TAPS`` = 12. From now on a change to
+the RTL needs a reason from a report, a review or a failing test. The outline
+of section 11.1 is frozen with the RTL.
