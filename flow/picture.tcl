@@ -12,15 +12,12 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# The rails, the top mesh and the fill would cover everything else, so they
-# are left out to show the macros, the logic and its routing.
-save_image -width 800 \
-    -display_option {Layers/M1 false} \
-    -display_option {Layers/M2 false} \
-    -display_option {Layers/V1 false} \
-    -display_option {Layers/V7 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/V8 false} \
-    -display_option {Layers/M9 false} \
+# At 640 px the wires hide the floorplan, so only the cells, the macros and
+# the pins are drawn.
+save_image -width 640 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Clock false} \
     -display_option [list "Instances/Physical/Fill cell" false] \
     $::env(PICTURE_PNG)
