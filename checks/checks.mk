@@ -47,8 +47,14 @@ check-vt-placed: $(CHECK_PLACED_DB)
 # ------------------------------------------------------------------------------
 # Final design
 # ------------------------------------------------------------------------------
+# The report of the final design is also a hand-off view
 check-vt-final: $(CHECK_FINAL_DEF)
-	python3 checks/vt_report.py $< --lef $(KIT_LEFS) --label "the final design" --enforce
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 checks/vt_report.py $< --lef $(KIT_LEFS) --label "the final design" --enforce \
+	    > $(CHECKS_BUILD)/vt_report.txt 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_BUILD)/vt_report.txt; \
+	exit $$status
 
 check-clocks: $(CHECK_FINAL_DB) $(CHECK_SDC) $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)
 	@mkdir -p $(CHECKS_BUILD)/clocks

@@ -105,7 +105,9 @@ are in the runs record.
 8. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout (``make views``).
+The Makefile builds the views below from a clean checkout. ``make views``
+writes all but the Vt report into ``build/be/views``, and ``make
+check-vt-final`` writes the Vt report to ``build/checks/vt_report.txt``.
 
 ==================  ========================================================
 View                Content
