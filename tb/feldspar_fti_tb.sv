@@ -74,6 +74,8 @@ module feldspar_fti_tb;
   int          groups_checked   = 0;
   int          segments_checked = 0;
   int          frames_checked   = 0;
+  int          releases_checked = 0;
+  int          bubble_cycles    = 0;
 
   // Arithmetic corners met by the checked outputs
   int          ties_down        = 0;
@@ -89,6 +91,8 @@ module feldspar_fti_tb;
     $display("checked %0d groups in %0d segments and %0d ring frames; %0d ties down, %0d up, %0d high and %0d low saturations",
              groups_checked, segments_checked, frames_checked, ties_down, ties_up, saturated_high,
              saturated_low);
+    $display("checked desc_ready after %0d core resets with enable set, and seg_ready in %0d back-to-back cycles",
+             releases_checked, bubble_cycles);
     if (workload_figures) begin
       $display("FIGURE segment_cycles %0d", segment_cycles);
       $display("FIGURE latency_cycles %0d", latency_cycles);
@@ -180,7 +184,15 @@ module feldspar_fti_tb;
   int          core_reset_request = 0;
   int          core_reset_cycle   = 2;
   int          core_release_cycle = NEVER;
+  int          core_released_at   = NEVER;
   int          core_judge_from    = 2;
+  int          core_unjudged      = NEVER;
+
+  // Test mode pin, applied at the next edge
+  bit          test_mode_next     = 1'b0;
+
+  // First core cycle in which the core's copy of CTRL.enable is surely set
+  int          enable_from        = NEVER;
 
   // Source
   segment      source[$];
@@ -209,6 +221,7 @@ module feldspar_fti_tb;
   bit          burst_check     = 1'b0;
   int          burst_segments  = 0;
   bit          burst_open      = 1'b0;
+  bit          bubble_check    = 1'b0;
 
   phase_history history[256];
 
@@ -239,6 +252,7 @@ module feldspar_fti_tb;
   // ===========================================================================
   always @(posedge clk) begin
     cycle++;
+    test_mode <= test_mode_next;
 
     // Reset pin
     if (core_pin_low) begin
@@ -247,6 +261,7 @@ module feldspar_fti_tb;
         rst_n              <= 1'b1;
         core_pin_low       = 1'b0;
         core_release_cycle = cycle + 2;
+        core_released_at   = cycle + 2;
       end
     end else if (core_reset_request > 0) begin
       rst_n              <= 1'b0;
@@ -255,6 +270,12 @@ module feldspar_fti_tb;
       core_low_length    = core_reset_request;
       core_reset_request = 0;
       core_reset_cycle   = cycle + 2;
+      // In test mode the pin reaches the core without the synchronizer. The
+      // pin falls just after this edge, so this cycle is left unjudged.
+      if (test_mode) begin
+        core_reset_cycle = cycle + 1;
+        core_unjudged    = cycle;
+      end
       core_release_cycle = NEVER;
       if (core_judge_from == NEVER) begin
         core_judge_from = cycle + 2;
@@ -419,6 +440,31 @@ module feldspar_fti_tb;
       expect_bit("desc_ready", desc_ready, 1'b0);
     end
 
+    // Ready outputs after the release (cycle R)
+    if (core_released_at != NEVER && cycle >= core_released_at) begin
+      if (cycle <= core_released_at + 1) begin
+        expect_bit("desc_ready in cycle R or R+1 of a core reset", desc_ready, 1'b0);
+      end
+      if (cycle <= core_released_at + 3) begin
+        expect_bit("seg_ready before a descriptor can reach the writer", seg_ready, 1'b0);
+      end
+      if (cycle == core_released_at + 2 && enable_from <= core_released_at &&
+          !core_in_reset(cycle) && !(cycle >= disabled_from && cycle < disabled_until)) begin
+        expect_bit("desc_ready in cycle R+2 of a core reset with enable set", desc_ready, 1'b1);
+        releases_checked++;
+      end
+    end
+
+    // No input bubble while the next descriptor waits in the queue
+    if (bubble_check && word_segment >= 1 && word_segment < source.size() &&
+        source[word_segment].descriptor_cycle <= cycle - 2) begin
+      bubble_cycles++;
+      if (seg_ready !== 1'b1) begin
+        fail($sformatf("cycle %0d seg_ready low at word %0d of segment %0d in back-to-back traffic",
+                       cycle, word_next, source[word_segment].index));
+      end
+    end
+
     if (expected.size() > 0 && cycle >= expected[0].start_cycle) begin
       item  = expected[0];
       group = cycle - item.start_cycle;
@@ -500,7 +546,7 @@ module feldspar_fti_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (cycle >= core_judge_from && !finished) begin
+    if (cycle >= core_judge_from && cycle != core_unjudged && !finished) begin
       check_core_outputs();
     end
     track_transfers();
@@ -576,6 +622,7 @@ module feldspar_fti_tb;
       ring_low_length    = ring_reset_request;
       ring_reset_request = 0;
       ring_reset_cycle   = ring_cycle + 2;
+      enable_from        = NEVER;
       ring_release_cycle = NEVER;
       ring_cleared_cycle = NEVER;
       if (ring_judge_from == NEVER) begin
@@ -790,11 +837,16 @@ module feldspar_fti_tb;
   task automatic set_enable(bit enable);
     int id;
     logic [31:0] echo;
+    if (!enable) begin
+      enable_from = NEVER;
+    end
     id = ring_send(1'b1, ADDR_CTRL, {31'd0, enable});
     if (enable) begin
       while (!frame_cycle.exists(id)) begin
         @(negedge clk);
       end
+      // One ring cycle to execute, two core cycles to cross, and a margin
+      enable_from = frame_cycle[id] + int'($ceil(RING_PERIOD / period_ns)) + 8;
       if (disabled_from != NEVER && disabled_until == NEVER) begin
         disabled_until = frame_cycle[id];
       end
@@ -1080,11 +1132,13 @@ module feldspar_fti_tb;
 
     source_stall   = 0;
     burst_check    = 1'b1;
+    bubble_check   = 1'b1;
     burst_segments = count;
     foreach (phases[i]) begin
       send(make_segment(pick(0, 2047), phases[i], 512));
     end
     wait_drain();
+    bubble_check = 1'b0;
 
     workload_figures = 1'b1;
     segment_cycles   = 0;
@@ -1252,16 +1306,77 @@ module feldspar_fti_tb;
     check_quiet_status(invalid_count, 3'b000);
   endtask
 
+  // Pulls rst_n low while test_mode is high, with words, groups and a free
+  // queue entry in flight, then drops test_mode while the pin is still low.
+  task automatic test_mode_reset(int phases[$]);
+    int waited;
+    int first;
+
+    source_stall = 0;
+    first        = source.size();
+    for (int i = 0; i < 3; i++) begin
+      send(make_segment(pick(0, 2047), phases[i], 512));
+    end
+    waited = 0;
+    while (!(word_segment == first + 1 && desc_next == first + 3 && expected.size() > 0 &&
+             cycle >= expected[0].start_cycle + 20)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) begin
+        finish_run("no second segment in flight for the test mode reset");
+      end
+    end
+
+    // The pin falls right after a cycle in which all three outputs are high.
+    // The wait is kept to a few cycles because the macros are disabled in
+    // test mode, and data read then must not reach the output.
+    test_mode_next = 1'b1;
+    @(negedge clk);
+    waited = 0;
+    while (desc_ready !== 1'b1 || seg_ready !== 1'b1 || out_valid !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3) begin
+        finish_run($sformatf("cycle %0d in test mode: desc_ready %b seg_ready %b out_valid %b, not all high before the reset",
+                             cycle, desc_ready, seg_ready, out_valid));
+      end
+    end
+
+    // The first cycle whose edge samples the pin low is judged as in reset
+    core_reset_request = 8;
+    repeat (3) @(negedge clk);
+    test_mode_next = 1'b0;
+    while (core_pin_low || cycle < core_release_cycle) begin
+      @(negedge clk);
+    end
+
+    // The macros' contents are undefined after test mode
+    foreach (phases[i]) begin
+      load_phase(phases[i], random_taps(4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(random_segment(phases));
+    end
+    wait_drain();
+    check_quiet_status(0, 3'b000);
+  endtask
+
   task automatic run_reset_core();
-    int phases[$] = '{20, 40, 60, 80};
-    int target;
+    int         phases[$] = '{20, 40, 60, 80};
+    int         target;
+    segment     invalid;
 
     load_random_phases(phases, 4);
     source_stall = 20;
 
     // Resets in mid-traffic, each followed at once by a new segment: while
     // words flow, inside a burst, around its first and last group, and idle
+    // after an invalid descriptor, whose count the reset must clear
     for (int round = 0; round < 5; round++) begin
+      if (round == 4) begin
+        invalid = invalid_segment();
+        send(invalid);
+      end
       for (int i = 0; i < 5; i++) begin
         send(random_segment(phases));
       end
@@ -1283,6 +1398,9 @@ module feldspar_fti_tb;
         while (!source_done() || expected.size() > 0) begin
           @(negedge clk);
         end
+        check_quiet_status(1, {invalid.fields.reserved_error, invalid.fields.pointer_error,
+                               invalid.fields.length_error});
+        reg_write(ADDR_STATUS, 32'h0000_0007);
         repeat (pick(1, 30)) @(negedge clk);
       end
       fork
@@ -1297,6 +1415,9 @@ module feldspar_fti_tb;
       wait_drain();
       check_quiet_status(0, 3'b000);
     end
+
+    test_mode_reset(phases);
+    source_stall = 20;
 
     // Resets hitting each cycle around the first handshake after a reset
     for (int offset = 0; offset < 7; offset++) begin
@@ -1328,22 +1449,35 @@ module feldspar_fti_tb;
     logic [31:0] data;
     int          id;
     int          clear_cycle;
+    segment      invalid;
+    logic [2:0]  flags;
+    int          invalid_count;
 
     load_random_phases(phases, 4);
     load_phase(0, random_taps(0));
     load_phase(target, random_taps(0));
-    source_stall = 15;
+    source_stall  = 15;
+    invalid_count = 0;
 
     for (int round = 0; round < 3; round++) begin
+      // The writer has taken the invalid descriptor once the next segment's
+      // words have gone in.
+      invalid = invalid_segment();
+      flags   = {invalid.fields.reserved_error, invalid.fields.pointer_error,
+                 invalid.fields.length_error};
+      invalid_count++;
+      send(invalid);
       for (int i = 0; i < 6; i++) begin
         send(random_segment(phases));
       end
-      wait_words(pick(1, 2));
+      wait_words(pick(2, 3));
 
-      // Sticky refused bit to be cleared by the reset
+      // Sticky bits to be cleared by the reset, while the core keeps its count
       reg_write(ADDR_COEF_CMD, {23'd0, 1'b1, 8'(target)});
       reg_write(ADDR_COEF_DATA, 32'd0);
       wait_coef_idle(clear_cycle);
+      repeat (14) @(posedge ring_clk);
+      expect_register("STATUS before ring reset", ADDR_STATUS, {28'd0, 1'b1, flags}, 32'h0000_000f);
 
       // Indirect write cut by the reset (round 2 resets while idle)
       old_word = history[target].current();
@@ -1385,7 +1519,7 @@ module feldspar_fti_tb;
       repeat (14) @(posedge ring_clk);
       check_counting();
       wait_drain();
-      check_quiet_status(0, 3'b000);
+      check_quiet_status(invalid_count, 3'b000);
     end
   endtask
 
