@@ -20,6 +20,7 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 02     2b02608  placement, TAPS 12   +60.2       0      n/a       n/a       n/a        3,293
 03     da88c2a  detailed route       +171.0      0      +13.1     0         907        3,387
 04     1b17f19  sign-off             +61.5       0      +11.9     0         0          3,404
+06     a397892  sign-off, passed     +61.5       0      +11.9     0         0          3,404
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -29,8 +30,9 @@ Notes on the table:
   wires estimated by fan-out.
 - Run 03's figures are the flow's own, with its extraction. Its 907 markers
   are the router's check, all on the power grid and at the macros.
-- Run 04's figures are the sign-off command's, after Vt recovery. Its DRC
-  count leaves out the 16 rules that stock blocks break (27,145 markers).
+- The figures of runs 04 and 06 are the sign-off command's, after Vt
+  recovery. Their DRC count leaves out the 16 rules that stock blocks break
+  (27,145 markers). Run 05 is the record of the own checks on bad inputs.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, which the sign-off command's ``record`` check compares with.
