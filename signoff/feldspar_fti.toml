@@ -105,3 +105,20 @@ sources.VSS = [
     ["M9", 114.280, 40.0], ["M9", 119.994, 40.0], ["M9", 125.708, 40.0],
     ["M9", 114.280, 80.0], ["M9", 119.994, 80.0], ["M9", 125.708, 80.0],
 ]
+
+# ------------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# ------------------------------------------------------------------------------
+# The outline never grows after the freeze: core 159.732 x 88.020 um inside a
+# die of 164.052 x 92.340 um.
+[[goal]]
+figure = "core_width_um"
+max    = 159.732
+
+[[goal]]
+figure = "core_height_um"
+max    = 88.02
+
+[[goal]]
+figure = "die_area_um2"
+max    = 15148.6
