@@ -37,13 +37,13 @@ number in the runs record.
 |       | it, so the last outputs gain up to   |          |                                  |                  |
 |       | 0.64 x[P] of error.                  |          |                                  |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-3  | TAPS = 10, P mod 4 = 3. A window     | Serious  | Window formed from the three     | directed,        |
-|       | built from aligned groups needs a    |          | newest raw words and P mod 4,    | workload         |
-|       | fourth word for group 0, so the      |          | with C = max(floor((TAPS-1)/2),  |                  |
-|       | output comes a cycle later than for  |          | TAPS-6). The latency is 10       |                  |
-|       | P mod 4 = 0. At TAPS = 12 every      |          | cycles for every TAPS.           |                  |
-|       | pointer needs four words, and an odd |          |                                  |                  |
-|       | TAPS made C a fraction.              |          |                                  |                  |
+| DR-3  | TAPS = 10, P mod 4 = 3. A window     | Serious  | Window formed from the raw words | directed,        |
+|       | built from aligned groups needs a    |          | and P mod 4, with                | workload         |
+|       | fourth word for group 0, so the      |          | C = max(floor((TAPS-1)/2),       |                  |
+|       | output comes a cycle later than for  |          | TAPS-6), so group 0 needs only   |                  |
+|       | P mod 4 = 0. At TAPS = 12 every      |          | three words for every pointer    |                  |
+|       | pointer needs four words, and an odd |          | (R2-3). The latency is 10 cycles |                  |
+|       | TAPS made C a fraction.              |          | for every TAPS.                  |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
 | DR-4  | Both resets end during an indirect   | Serious  | The data registers of every      | reset_xfer       |
 |       | write to phase 37. A ring reset that |          | crossing have no reset, and the  |                  |
@@ -54,11 +54,11 @@ number in the runs record.
 |       | repairs. A core reset during a read  |          |                                  |                  |
 |       | returns zeros marked done.           |          |                                  |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
-| DR-5  | rst_n falls between edges 0 and 1.   | Serious  | desc_ready, seg_ready and        | reset_core,      |
-|       | The registered ready outputs were    |          | out_valid are gated by the       | reset_both       |
-|       | computed before the internal reset   |          | internal reset in every cycle in |                  |
-|       | and are still high in cycle 2, so a  |          | which it is asserted.            |                  |
-|       | word is taken at edge 3 into logic   |          |                                  |                  |
+| DR-5  | rst_n falls between edges 0 and 1.   | Serious  | The ready outputs are gated by   | reset_core,      |
+|       | The registered ready outputs were    |          | the internal reset in every      | reset_both       |
+|       | computed before the internal reset   |          | cycle in which it is asserted,   |                  |
+|       | and are still high in cycle 2, so a  |          | as are the other outputs of the  |                  |
+|       | word is taken at edge 3 into logic   |          | domain (R2-2).                   |                  |
 |       | in reset and lost.                   |          |                                  |                  |
 +-------+--------------------------------------+----------+----------------------------------+------------------+
 | DR-6  | A descriptor of length 0 with no     | Serious  | The writer consumes exactly the  | invalid          |
@@ -174,3 +174,75 @@ Four-state reset simulation  ``checks/xprop_reset.py``       ``make ci`` on the 
                                                              ``make signoff`` on the netlist
 Scan shift simulation        ``checks/scan_shift.py``        ``make signoff``
 ===========================  ==============================  ===============================
+
+2. Review of the architecture changes
+=====================================
+
+The changes made to the architecture during design work were reviewed in the
+same way, by working cases through the specification and the interface. They
+were ``TAPS`` of 12 with a latency of 10, the bank release three reads early,
+the unregistered ring inputs, the region widths and outline, and the rules for
+invalid descriptors, disable, refused writes and the crossing gates. No fault
+was serious. R2-1 added a rule, the longer minimum of ``rst_n``. For R2-2 to
+R2-4 the RTL already behaved as the corrected text now states, so only the
+text was changed. R2-5 was an open question about the channels of the ASIC
+and is settled in the integration notes. The findings are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by       |
++=======+======================================+==========+==================================+==================+
+| R2-1  | A snapshot in flight when a core     | Minor    | Minimum rst_n of 40 clk cycles   | reset_both,      |
+|       | reset of about 18 clk cycles starts, |          | (37.6 ns), longer than the ring  | reset_xfer, with |
+|       | legal under the old minimum of 4.    |          | side of a handshake (30 ns) plus | resets at the    |
+|       | The reset clears the acknowledge     |          | the core's own 4 cycles, so the  | minimum length   |
+|       | just after the ring has caught it.   |          | ring sees the acknowledge fall   |                  |
+|       | The core leaves reset, still sees    |          | before the core can capture or   |                  |
+|       | the request and captures again while |          | access again. Busy clears only   |                  |
+|       | the ring copies the first capture,   |          | after the access has completed,  |                  |
+|       | so SEG_COUNT can read a value that   |          | during the core reset when the   |                  |
+|       | neither capture held. A core reset   |          | ring caught its acknowledge.     |                  |
+|       | of more than about 32 cycles lets    |          |                                  |                  |
+|       | busy clear during the reset, which   |          |                                  |                  |
+|       | the interface denied.                |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| R2-2  | The text gated only desc_ready,      | Minor    | Text only. The RTL already gates | reset_core,      |
+|       | seg_ready and out_valid by the core  |          | every core output by the core's  | reset_ring       |
+|       | reset and enabled the output data    |          | internal reset, out_data by      |                  |
+|       | register by group valid. Read so,    |          | out_valid and every ring_out     |                  |
+|       | out_data and out_end show group L-1  |          | field by the ring's internal     |                  |
+|       | in the first cycle of a core reset,  |          | reset. The interface now states  |                  |
+|       | a frame taken at the first edge of a |          | that these ports are zero in all |                  |
+|       | ring reset leaves on ring_out, and   |          | such cycles.                     |                  |
+|       | out_data keeps group 15 after the    |          |                                  |                  |
+|       | out_end of a lone 16-word segment.   |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| R2-3  | TAPS = 12, P mod 4 = 0, group 2. Its | Minor    | Text only. Each window keeps 11  | directed,        |
+|       | window needs r[2] to r[16] in read   |          | samples of the one before and    | backtoback       |
+|       | words 0 to 4, but the three newest   |          | takes four new samples from the  |                  |
+|       | words when it is formed are words 2  |          | two newest words. At the record  |                  |
+|       | to 4, so a window built from the     |          | end the held first word stands   |                  |
+|       | three newest words, as the text said |          | in for word L and zeros for word |                  |
+|       | for every group, lacks r[2] to r[7]. |          | L+1. Only group 0 is limited to  |                  |
+|       |                                      |          | three words, which keeps the     |                  |
+|       |                                      |          | latency at 10 for every pointer. |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| R2-4  | Steady 512/512 traffic with the bank | Minor    | Text only. The reasoning is      | backtoback, with |
+|       | released three reads early. The      |          | restated with these cycles. A    | the wrap in the  |
+|       | writer takes the next descriptor in  |          | prefetch tied to the writer's    | last three reads |
+|       | cycle cycle0 - 3 of the current      |          | descriptor would put the next    |                  |
+|       | segment, and not in the cycle in     |          | segment's phase into the next    |                  |
+|       | which the reader takes the bank, as  |          | register from cycle cycle0 - 1,  |                  |
+|       | the reasoning for the prefetch still |          | before the current segment's     |                  |
+|       | said.                                |          | active load, so the prefetch     |                  |
+|       |                                      |          | stays in cycle 0.                |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| R2-5  | An invalid descriptor produces no    | Minor    | No design change, because the    | invalid (no      |
+|       | output. If one channel finds a       |          | integration rules exclude the    | output, counted  |
+|       | descriptor invalid (a pointer of 4L  |          | case. The four channels must see | and flagged)     |
+|       | in that channel only, for example)   |          | the same valid descriptors, and  |                  |
+|       | while the other three output the     |          | the merge must pair segments by  |                  |
+|       | segment, the sample-aligned merge    |          | out_start. A channel that drops  |                  |
+|       | downstream falls out of step, with   |          | a segment outputs one fewer, and |                  |
+|       | nothing at the output ports to show  |          | its ERR_COUNT and STATUS show    |                  |
+|       | it.                                  |          | it.                              |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+

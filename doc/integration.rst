@@ -58,13 +58,16 @@ Both resets are active low and asynchronous at the pins. At power-up the top
 must:
 
 1. start both clocks,
-2. hold ``rst_n`` low for at least 4 ``clk`` cycles and ``ring_rst_n`` low for
-   at least 4 ``ring_clk`` cycles, in any order and overlapping or not,
+2. hold ``rst_n`` low for at least 40 ``clk`` cycles (37.6 ns) and
+   ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, in any order and
+   overlapping or not,
 3. release both resets and load the coefficient table (section 5),
 4. set ``CTRL.enable``, after which ``desc_ready`` rises and the memory
    controller can send descriptors.
 
-A core reset later in operation discards every accepted descriptor and word.
+The minimum of ``rst_n`` covers the ring side of the crossing handshakes, so
+every core reset must last at least 40 ``clk`` cycles, not only the first. A
+core reset later in operation discards every accepted descriptor and word.
 The memory controller must then abandon its outstanding segments for that
 channel and resume with a new descriptor, so its channel is best reset
 together with ``rst_n``. A ring reset clears ``CTRL.enable``, which must be
@@ -92,6 +95,14 @@ the same latency, 10 cycles from the first read of a segment's record to its
 first output group, and that read follows from the transfers at the instance's
 own ports. Segments presented to the four instances in the same cycles
 therefore leave in the same cycles.
+
+An invalid descriptor produces no output at all, so the four instances must
+receive the same valid descriptors. A descriptor field that differs between
+channels, such as a pointer near 4L, must never make it valid in one channel
+and invalid in another. The merge downstream must pair the segments of the
+four channels by ``out_start``. A channel that drops an invalid segment
+outputs one segment fewer than the others, and its ``ERR_COUNT`` and the
+error bits of its ``STATUS`` show it.
 
 7. Power and test
 =================

@@ -84,8 +84,9 @@ listed below by edge.
 +-------+----------------------------+-----+----------+----------+--------------------------------+
 
 Every input on ``clk`` is registered at the block edge before any logic, and
-every output comes from a register. ``desc_ready``, ``seg_ready`` and
-``out_valid`` are also gated by the core's internal reset. The ring inputs are
+every output comes from a register. The outputs on ``clk`` are also gated by
+the core's internal reset, ``out_data`` through ``out_valid``, and the ring
+outputs by the ring's internal reset (section 6). The ring inputs are
 not registered at the edge. They pass the ring node's hop decode, its register
 write decode and the register read before the frame register, which is the
 first register on those ports (section 2.3). The 4 ns input budget leaves
@@ -147,7 +148,9 @@ in which ``out_valid`` is high. The groups of a segment leave in L
 consecutive cycles. ``out_start`` is high with group 0 and ``out_end`` with
 group L-1, never in the same cycle because L is at least 16. In every cycle
 in which ``out_valid`` is low, ``out_data`` is zero and both markers are low.
-The cycle of ``out_start`` is fixed by the specification, section 5.4.
+This includes the first cycle of a core reset and the cycle after ``out_end``
+when no group follows. The cycle of ``out_start`` is fixed by the
+specification, section 5.4.
 
 2.3 Ring
 --------
@@ -297,9 +300,10 @@ come from the core through a free-running snapshot. The core captures its two
 counts, its error flags and idle together in one core cycle, and the ring
 copies them into a shadow, ORs the flags into the sticky bits, and requests
 the next capture. A read therefore returns a value at most 12 ring cycles old,
-and never a mix of two captures. The core sets an error flag when the writer
-takes an invalid descriptor and clears it when it is captured. A flag set in
-the capture cycle itself stays set for the next capture.
+and never a mix of two captures, provided that every core reset lasts at least
+its minimum length (specification, section 8). The core sets an error flag
+when the writer takes an invalid descriptor and clears it when it is captured.
+A flag set in the capture cycle itself stays set for the next capture.
 
 The core is idle when the writer holds no segment, neither bank holds a record
 that is full or being read, and no valid group is in the interpolator or the
@@ -309,18 +313,20 @@ output stage. The queue may still hold descriptors.
 ======================
 
 The reset timing and the minimum lengths are given in the specification,
-section 8. While the core's internal reset is asserted, ``desc_ready``,
-``seg_ready`` and ``out_valid`` are low in every cycle, so no descriptor or
-word is taken, ``out_data`` is zero and the markers are low. The internal
-reset is asserted from the second rising edge of ``clk`` at which ``rst_n`` is
-sampled low, and released at the second rising edge at which it is sampled
-high. With R the first cycle without internal reset, ``CTRL.enable`` set and
-the queue empty, ``desc_ready`` is low in cycles R and R+1 and high from cycle
-R+2, because the enable passes its own synchronizer again after the reset.
-``seg_ready`` stays low until the writer holds a descriptor. While the
-ring's internal reset is asserted, every ``ring_out`` field is zero and frames
-on ``ring_in`` are dropped. The first frame after the release is handled as
-usual.
+section 8. The internal reset is asserted from the second rising edge of
+``clk`` at which ``rst_n`` is sampled low, and released at the second rising
+edge at which it is sampled high. In every cycle in which it is asserted, the
+first included, ``desc_ready``, ``seg_ready``, ``out_valid``, ``out_start``,
+``out_end`` and ``out_data`` are zero, so no descriptor or word is taken and
+no group is shown. With R the first cycle without internal reset,
+``CTRL.enable`` set and the queue empty, ``desc_ready`` is low in cycles R and
+R+1 and high from cycle R+2, because the enable passes its own synchronizer
+again after the reset. ``seg_ready`` stays low until the writer holds a
+descriptor.
+
+In every cycle in which the ring's internal reset is asserted, the first
+included, every ``ring_out`` field is zero and frames on ``ring_in`` are
+dropped. The first frame after the release is handled as usual.
 
 7. Requests that meet
 =====================
@@ -387,8 +393,9 @@ below, or the order is stated to be free.
 | Two frames for this node in    | Executed in order, one in each cycle             |
 | consecutive ring cycles        |                                                  |
 +--------------------------------+--------------------------------------------------+
-| Ring frame during a ring reset | Dropped. Every ``ring_out`` field is zero while  |
-|                                | the ring's internal reset is asserted            |
+| Ring frame during a ring reset | Dropped. Every ``ring_out`` field is zero in     |
+|                                | every cycle of the ring's internal reset, the    |
+|                                | first included                                   |
 +--------------------------------+--------------------------------------------------+
 | Ring frame in the first cycle  | Handled as usual, with ``CTRL`` and the sticky   |
 | after a ring reset             | bits at zero and ``COEF_DATA0`` to               |
@@ -410,13 +417,21 @@ below, or the order is stated to be free.
 |                                | waits for a descriptor                           |
 +--------------------------------+--------------------------------------------------+
 | Core reset during an indirect  | The write is done once or twice with the same    |
-| write                          | data. Busy stays set while the core is in reset, |
-|                                | and the write completes after the release        |
+| write                          | data. Busy clears only after the write has       |
+|                                | completed. If the ring has caught the            |
+|                                | acknowledge of a write completed before the      |
+|                                | reset, busy clears while ``rst_n`` is still low. |
+|                                | Otherwise busy stays set through the reset and   |
+|                                | the write is done after the release              |
 +--------------------------------+--------------------------------------------------+
-| Core reset during an indirect  | The read is done once or twice. Busy stays set   |
-| read                           | while the core is in reset, and ``COEF_DATA0``   |
-|                                | to ``COEF_DATA7`` take the word of the commanded |
-|                                | phase                                            |
+| Core reset during an indirect  | The read is done once or twice. Busy clears only |
+| read                           | after the read has completed, and ``COEF_DATA0`` |
+|                                | to ``COEF_DATA7`` then hold the word of the      |
+|                                | commanded phase. If the ring has caught the      |
+|                                | acknowledge of a read completed before the       |
+|                                | reset, busy clears while ``rst_n`` is still low. |
+|                                | Otherwise busy stays set through the reset and   |
+|                                | the read is done after the release               |
 +--------------------------------+--------------------------------------------------+
 | Ring reset, alone or with the  | An access that has not yet reached the macros    |
 | core reset, during an indirect | may be cancelled, and busy reads 0 after the     |

@@ -275,21 +275,41 @@ Cycle  Record path                            Coefficient path
        ``out_*`` with ``out_start``
 =====  =====================================  ================================
 
-Group 0 needs r[-6] to r[8]. The samples at negative positions are zero, and
-r[0] to r[8] lie in three words for every value of P mod 4, because the window
-is formed directly from the three newest raw words and P mod 4. The latency is
-therefore 10 cycles for every pointer and phase. ``out_start`` is high in cycle cycle0 + 10 and ``out_end``
-in cycle cycle0 + 9 + L, with ``out_valid`` high in every cycle between. The
-testbench measures the latency as the cycle of ``out_start`` minus cycle0,
-computed with the formula of section 5.3 from the transfers it sees at the
-ports. One cycle remains in reserve against the specification's limit of 11.
+The window of a group is formed from the raw read words, never from groups
+aligned beforehand. Read word n is the n-th word that the unroller reads, so
+with o = P mod 4 it holds r[4n - o] to r[4n - o + 3]. The window of group g,
+r[4g - 6] to r[4g + 8], lies in read words g - 2 to g + 2, and the unroller
+keeps the five newest words (the read register and four older ones). Each
+window thus keeps 11 samples of the window of group g - 1, shifted by four
+places, and takes four new samples, r[4g + 5] to r[4g + 8], from the two
+newest words g + 1 and g + 2. Samples at negative positions occur only in
+groups 0 and 1 and are zero. No word L is read. In groups L - 2 and L - 1 the
+held first word stands in for word L, since the read order wraps back to it,
+and zeros stand in for word L + 1, whose samples all lie at 4L and above. The
+samples of the held first word at 4L and above are zero by the rule of
+section 3.2.
 
-The prefetch is issued in cycle 0 and no earlier. In back-to-back traffic the
-writer takes the next descriptor in the cycle in which the reader takes the
-current bank, so an earlier prefetch would overwrite the next register before
-it is used. The next register holds the phase from cycle 2 and must reach the
-active registers by the end of cycle 4, so at most one more register stage can
-be added on this path.
+Group 0 needs only three words. Its samples r[-6] to r[-1] are zero, and r[0]
+to r[8] lie in read words 0 to 2 for every value of o. Its window is complete
+in cycle 4, when word 2 is in the read register, and every later group finds
+its words one cycle after the group before it. The latency is therefore 10
+cycles for every pointer and phase. ``out_start`` is high in cycle cycle0 + 10
+and ``out_end`` in cycle cycle0 + 9 + L, with ``out_valid`` high in every cycle
+between. The testbench measures the latency as the cycle of ``out_start``
+minus cycle0, computed with the formula of section 5.3 from the transfers it
+sees at the ports. One cycle remains in reserve against the specification's
+limit of 11.
+
+The prefetch is issued in cycle 0 and no earlier, because the writer runs
+ahead of the reader. With the bank released three reads early (section 5.3),
+steady back-to-back 512-word traffic has the writer take descriptor n + 1 in
+cycle E(n), which is cycle0(n) - 3, three cycles before the readout of
+segment n begins. A prefetch tied to that descriptor would put the phase of
+segment n + 1 into the next register from cycle cycle0(n) - 1, and segment n
+would then take that phase into its active registers for its cycle 5. The
+next register holds the phase from cycle 2 and must reach the active
+registers by the end of cycle 4, so at most one more register stage can be
+added on this path.
 
 5.5 Throughput
 --------------
@@ -420,18 +440,41 @@ follows the pin. The resets can come in any order and overlap, and each
 domain's clock must run while its reset is asserted. The minimum lengths are
 given below.
 
-==============  ====================  =======================================
-Reset           Minimum low time      Covers
-==============  ====================  =======================================
-``rst_n``       4 ``clk`` cycles      Synchronizer (2 cycles), one cycle to
-                                      clear every pipeline and handshake
-                                      register of the core, one cycle for a
-                                      late sample of the pin
-``ring_rst_n``  4 ``ring_clk``        The same in the ring domain. The core
-                cycles                settles a crossing in fewer than ten
-                                      core cycles, which is less than one
-                                      ring cycle
-==============  ====================  =======================================
++----------------+-------------------+-----------------------------------------------+
+| Reset          | Minimum low time  | Derivation                                    |
++================+===================+===============================================+
+| ``rst_n``      | 40 ``clk`` cycles | The ring side of both four-phase handshakes   |
+|                | (37.6 ns)         | takes 30 ns, because the ring samples the     |
+|                |                   | core's acknowledge through two ``ring_clk``   |
+|                |                   | flops and acts on it in the next ring cycle.  |
+|                |                   | The core's own 4 cycles add 3.8 ns            |
+|                |                   | (synchronizer 2, one to clear every pipeline  |
+|                |                   | and handshake register, one for a late sample |
+|                |                   | of the pin). The sum, 33.8 ns or 36 cycles,   |
+|                |                   | is rounded up to 40                           |
++----------------+-------------------+-----------------------------------------------+
+| ``ring_rst_n`` | 4 ``ring_clk``    | Synchronizer 2, one cycle to clear the ring   |
+|                | cycles (40 ns)    | node and the ring side of both handshakes,    |
+|                |                   | one for a late sample of the pin. The ring's  |
+|                |                   | requests fall at edge j+2, and the core drops |
+|                |                   | its acknowledges fewer than ten core cycles   |
+|                |                   | (9.4 ns) later, so they are low at the ring's |
+|                |                   | synchronizers more than one ring cycle before |
+|                |                   | the reset ends                                |
++----------------+-------------------+-----------------------------------------------+
+
+A core reset must outlast the ring side of a handshake, because it clears the
+core's acknowledge while the ring may already have caught it. At the minimum
+length, a ring that caught the acknowledge has copied the snapshot or
+completed the access, dropped its request and seen the acknowledge fall before
+the core leaves reset. The core then finds the request low and neither
+captures nor accesses again for it. A ring that missed the acknowledge still
+holds its request, and the core answers it again after the reset. A shorter
+core reset could end while the ring still holds a request whose acknowledge
+it has caught. The core would then capture a new snapshot while the ring
+copies the old one, and a status read could return a mix of two captures. An
+indirect access that completed before the core reset can thus clear
+``STATUS.busy`` while ``rst_n`` is still low.
 
 The table below gives what each reset clears and what it keeps.
 
@@ -451,12 +494,15 @@ The table below gives what each reset clears and what it keeps.
 |                | handshakes                                   | and every core register      |
 +----------------+----------------------------------------------+------------------------------+
 
-While the core's internal reset is asserted, ``seg_ready``, ``desc_ready`` and
-``out_valid`` are low in every cycle, the first included, because each output
-register is gated by the internal reset itself. While the ring's internal
-reset is asserted, every ``ring_out`` field is zero and arriving frames are
-dropped. A transfer completed before the internal reset is asserted is
-discarded by it like every other accepted word.
+In every cycle in which the core's internal reset is asserted, the first
+included, ``desc_ready``, ``seg_ready``, ``out_valid``, ``out_start``,
+``out_end`` and ``out_data`` are zero. In every cycle in which the ring's
+internal reset is asserted, the first included, every ``ring_out`` field is
+zero and arriving frames are dropped. The output registers still hold their
+old values in the first reset cycle, so the ports are gated by the internal
+reset itself. ``out_data`` is gated by ``out_valid``, which also makes it zero
+in every other cycle without a valid group. A transfer completed before the
+internal reset is asserted is discarded by it like every other accepted word.
 
 A core reset in mid-segment discards every accepted descriptor and word. The
 source must then abandon its outstanding segments and resume with a new
