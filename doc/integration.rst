@@ -111,7 +111,8 @@ The static drop limit of 2% per rail covers the drop from the bumps to the
 cell rails. The drop in the package and in the ASIC above the bumps is the top
 level's own share. Each instance has nine scan chains, chains 0 to 7 on
 ``clk`` and chain 8 on ``ring_clk``, which invert at every flop. Their lengths
-are in the runs record.
+are in the runs record. ``scan_out`` is timed in shift mode only, so the top
+level must read it only while ``test_mode`` and ``scan_en`` are high.
 
 8. Hand-off views
 =================

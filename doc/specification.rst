@@ -794,6 +794,37 @@ in about 48 ps, against 58 ps of hold and uncertainty, so each macro input
 needs 10 to 30 ps of added hold delay, depending on the clock skew to the
 macro.
 
+13.1 Timing exceptions
+----------------------
+
+The constraints of the two modes hold the exceptions below and no others.
+Each has its reason beside it in the SDC, and the table gives the proof or
+test that it is true.
+
+======================================  ======  ===================================
+Exception                               Mode    Proof or test
+======================================  ======  ===================================
+``test_mode`` and ``scan_en`` held by   both    The modes are defined by them
+case analysis (0 in func, 1 in shift)
+False path from ``scan_in[*]``          func    The equivalence check holds
+                                                ``scan_en`` at 0 and proves the
+                                                netlist equal to the RTL, in which
+                                                no register or output reads
+                                                ``scan_in``
+False path to ``scan_out[*]``           func    ``scan_out`` shows the last flop of
+                                                a chain, which the top level reads
+                                                in shift mode only (Feldspar-FTI
+                                                integration notes)
+Bound of one core period and no hold    func    The crossings check of the
+check on ``rst_n``, ``ring_rst_n`` and          sign-off finds a synchronizer or a
+between ``clk`` and ``ring_clk``                qualifying handshake on every such
+                                                path, and the runs reset_xfer and
+                                                ring exercise the handshakes
+======================================  ======  ===================================
+
+The two clocks are never declared as clock groups, so every path between
+them keeps the bound of one core period (941 ps).
+
 14. Size and Vt
 ===============
 
