@@ -180,13 +180,19 @@ module feldspar_fti_tb;
   // Reset pin and the cycles in which the internal reset is asserted
   bit          core_pin_low       = 1'b1;
   int          core_low_count     = 0;
-  int          core_low_length    = 8;
+  int          core_low_length    = CORE_RESET_MIN;
   int          core_reset_request = 0;
   int          core_reset_cycle   = 2;
   int          core_release_cycle = NEVER;
   int          core_released_at   = NEVER;
   int          core_judge_from    = 2;
   int          core_unjudged      = NEVER;
+
+  // Reset placed a given number of core edges after a ring edge
+  bit          anchor_armed       = 1'b0;
+  int          anchor_ring        = 0;
+  int          anchor_delay       = 0;
+  int          anchor_length      = 0;
 
   // Test mode pin, applied at the next edge
   bit          test_mode_next     = 1'b0;
@@ -202,6 +208,8 @@ module feldspar_fti_tb;
   int          word_next       = 0;
   bit          desc_offering   = 1'b0;
   bit          word_offering   = 1'b0;
+  int          hold_index      = -1;
+  int          hold_word       = 0;
 
   // Expected output
   segment      expected[$];
@@ -209,8 +217,18 @@ module feldspar_fti_tb;
   int          segments_output = 0;
   int          cycle0_log[$];
   int          start_log[$];
-  realtime     count_time[$];
-  int          count_value[$];
+
+  // Counts the status snapshot may show, in the order the core had them.
+  // Entry e may be read from its begin cycle on, and stays readable until 13
+  // ring cycles after the stale cycle of entry e+1.
+  int          epoch_begin[$];
+  int          epoch_stale[$];
+  int          epoch_segments[$];
+  int          epoch_errors[$];
+  int          epoch_floor     = 0;
+  int          errors_taken    = 0;
+  int          shadow_cleared_from  = 0;
+  int          shadow_cleared_until = NEVER;
 
   // Descriptor acceptance must be off inside this window
   int          disabled_from   = NEVER;
@@ -238,14 +256,29 @@ module feldspar_fti_tb;
     disabled_last  = NEVER;
   endfunction
 
+  function automatic int ring_in_core();
+    return int'($ceil(RING_PERIOD / period_ns));
+  endfunction
+
+  // A snapshot value is at most 12 ring cycles old, and the read adds one
+  function automatic int snapshot_age();
+    return int'($ceil(13.0 * RING_PERIOD / period_ns));
+  endfunction
+
   function automatic bit core_in_reset(int at_cycle);
     return at_cycle >= core_reset_cycle && at_cycle < core_release_cycle;
   endfunction
 
-  function automatic void log_count(int value);
-    count_time.push_back($realtime);
-    count_value.push_back(value);
+  function automatic void log_epoch(int stale);
+    epoch_begin.push_back(cycle);
+    epoch_stale.push_back(stale);
+    epoch_segments.push_back(segments_output);
+    epoch_errors.push_back(errors_taken);
   endfunction
+
+  initial begin
+    log_epoch(0);
+  end
 
   // ===========================================================================
   // Core driver
@@ -253,6 +286,15 @@ module feldspar_fti_tb;
   always @(posedge clk) begin
     cycle++;
     test_mode <= test_mode_next;
+
+    if (anchor_armed && ring_cycle >= anchor_ring) begin
+      if (anchor_delay == 0) begin
+        core_reset_request = anchor_length;
+        anchor_armed       = 1'b0;
+      end else begin
+        anchor_delay--;
+      end
+    end
 
     // Reset pin
     if (core_pin_low) begin
@@ -315,6 +357,7 @@ module feldspar_fti_tb;
           word_segment++;
         end
         if (word_segment < source.size() &&
+            !(source[word_segment].index == hold_index && word_next == hold_word) &&
             (cycle == core_release_cycle || !chance(random_core, source_stall))) begin
           word_offering = 1'b1;
           seg_valid     <= 1'b1;
@@ -429,7 +472,12 @@ module feldspar_fti_tb;
       expected.delete();
       readout_free    = 0;
       segments_output = 0;
-      log_count(0);
+      errors_taken    = 0;
+      log_epoch(NEVER);
+    end
+    // The snapshot loop may wait for the core through its reset.
+    if (cycle == core_release_cycle && epoch_stale[epoch_stale.size() - 1] == NEVER) begin
+      epoch_stale[epoch_stale.size() - 1] = cycle;
     end
 
     if (core_in_reset(cycle)) begin
@@ -474,7 +522,7 @@ module feldspar_fti_tb;
         void'(expected.pop_front());
         segments_output++;
         segments_checked++;
-        log_count(segments_output);
+        log_epoch(cycle);
       end
     end else begin
       expect_bit("out_valid", out_valid, 1'b0);
@@ -512,6 +560,11 @@ module feldspar_fti_tb;
 
     if (desc_offering && desc_valid && desc_ready === 1'b1) begin
       source[desc_next].descriptor_cycle = cycle;
+      // Counted from the transfer on, the earliest that the writer can take it
+      if (!source[desc_next].valid) begin
+        errors_taken++;
+        log_epoch(cycle);
+      end
       if (verbose) begin
         $display("cycle %0d descriptor %0d taken: %08h", cycle, source[desc_next].index,
                  source[desc_next].descriptor);
@@ -528,6 +581,9 @@ module feldspar_fti_tb;
       end
       if (word_segment > disabled_last && cycle >= disabled_from && cycle < disabled_until) begin
         fail($sformatf("cycle %0d segment %0d started while enable was clear", cycle, item.index));
+      end
+      if (word_next == 0) begin
+        item.first_word_cycle = cycle;
       end
       word_next++;
       word_offering = 1'b0;
@@ -577,6 +633,7 @@ module feldspar_fti_tb;
   frame_t      responses[int];
   bit          dropped[int];
   int          frame_cycle[int];
+  int          frame_ring_cycle[int];
 
   function automatic bit ring_in_reset(int at_cycle);
     return at_cycle >= ring_reset_cycle && at_cycle < ring_release_cycle;
@@ -611,9 +668,10 @@ module feldspar_fti_tb;
     if (ring_pin_low) begin
       ring_low_count++;
       if (ring_low_count >= ring_low_length) begin
-        ring_rst_n         <= 1'b1;
-        ring_pin_low       = 1'b0;
-        ring_release_cycle = ring_cycle + 2;
+        ring_rst_n           <= 1'b1;
+        ring_pin_low         = 1'b0;
+        ring_release_cycle   = ring_cycle + 2;
+        shadow_cleared_until = cycle + 2 * ring_in_core() + snapshot_age();
       end
     end else if (ring_reset_request > 0) begin
       ring_rst_n         <= 1'b0;
@@ -625,6 +683,8 @@ module feldspar_fti_tb;
       enable_from        = NEVER;
       ring_release_cycle = NEVER;
       ring_cleared_cycle = NEVER;
+      shadow_cleared_from  = cycle;
+      shadow_cleared_until = NEVER;
       if (ring_judge_from == NEVER) begin
         ring_judge_from = ring_cycle + 2;
       end
@@ -645,7 +705,8 @@ module feldspar_fti_tb;
     end else if (ring_queue.size() > 0) begin
       current_frame = ring_queue.pop_front();
       current_id    = ring_queue_id.pop_front();
-      frame_cycle[current_id] = cycle;
+      frame_cycle[current_id]      = cycle;
+      frame_ring_cycle[current_id] = ring_cycle;
     end else if (ring_garbage) begin
       current_frame = random_frame(random_ring);
     end else begin
@@ -824,6 +885,22 @@ module feldspar_fti_tb;
     end
   endtask
 
+  // The pin falls after the delay-th core edge that follows ring edge anchor,
+  // so that a sweep of the delay meets every core cycle of a ring cycle.
+  task automatic core_reset_at(int anchor, int delay, int length);
+    @(negedge clk);
+    if (ring_cycle >= anchor) begin
+      finish_run($sformatf("core reset set up after its ring edge %0d", anchor));
+    end
+    anchor_ring   = anchor;
+    anchor_delay  = delay;
+    anchor_length = length;
+    anchor_armed  = 1'b1;
+    while (anchor_armed || core_reset_request > 0 || core_pin_low || cycle < core_release_cycle) begin
+      @(negedge clk);
+    end
+  endtask
+
   task automatic ring_reset(int length);
     @(negedge ring_clk);
     ring_reset_request = length;
@@ -998,29 +1075,107 @@ module feldspar_fti_tb;
   // ===========================================================================
   // Status
   // ===========================================================================
-  // Counters are read through a snapshot at most 12 ring cycles old.
-  function automatic bit count_seen_recently(int value, realtime at);
-    realtime oldest;
-    int      older;
-    oldest = at - 13.0 * RING_PERIOD;
-    older = 0;
-    for (int i = 0; i < count_time.size(); i++) begin
-      if (count_time[i] <= oldest) begin
-        older = count_value[i];
-      end else if (count_time[i] <= at + 4.0 * period_ns && value == (count_value[i] & 32'h0000_ffff)) begin
-        return 1'b1;
+  // Fields of STATUS that every checked read must show
+  logic [31:0] status_mask  = '0;
+  logic [31:0] status_value = '0;
+
+  // A count read in the ring cycle that starts at core cycle at must come
+  // from a snapshot of the last 12 ring cycles, and no read may show an
+  // older snapshot than an earlier read did. After a ring reset the shadow
+  // reads zero until the first snapshot.
+  function automatic void check_snapshot_read(logic [7:0] addr, logic [31:0] data, int at);
+    logic [31:0] mask;
+    bit          cleared;
+    bit          earlier;
+    int          found;
+    int          count;
+
+    cleared = at + ring_in_core() >= shadow_cleared_from && at < shadow_cleared_until;
+    if (addr == ADDR_STATUS) begin
+      mask = status_mask | 32'hffff_fcf0;
+      if (cleared) begin
+        mask[9] = 1'b0;
+      end
+      if ((data & mask) !== (status_value & mask)) begin
+        fail($sformatf("cycle %0d STATUS read %08h, expected %08h under mask %08h", at, data,
+                       status_value, mask));
+      end
+      return;
+    end
+
+    if (data[31:16] !== '0) begin
+      fail($sformatf("cycle %0d register %02h read %08h, upper half set", at, addr, data));
+    end
+    if (cleared && data[15:0] === '0) begin
+      return;
+    end
+    found   = -1;
+    earlier = 1'b0;
+    for (int e = 0; e < epoch_begin.size() && epoch_begin[e] <= at + ring_in_core() + 1; e++) begin
+      if (e + 1 < epoch_begin.size() && epoch_stale[e + 1] <= at - snapshot_age()) begin
+        continue;
+      end
+      count = addr == ADDR_SEG_COUNT ? epoch_segments[e] : epoch_errors[e];
+      if (data[15:0] === 16'(count)) begin
+        if (e >= epoch_floor) begin
+          found = e;
+          break;
+        end
+        earlier = 1'b1;
       end
     end
-    return value == (older & 32'h0000_ffff);
+    if (found >= 0) begin
+      epoch_floor = found;
+    end else if (earlier) begin
+      fail($sformatf("cycle %0d register %02h read %08h, from a snapshot older than an earlier read",
+                     at, addr, data));
+    end else begin
+      fail($sformatf("cycle %0d register %02h read %08h, not a count of the last 12 ring cycles (now %0d segments, %0d errors)",
+                     at, addr, data, segments_output, errors_taken));
+    end
   endfunction
 
   task automatic check_counting();
     logic [31:0] data;
-    reg_read(ADDR_SEG_COUNT, data);
-    if (!count_seen_recently(int'(data[15:0]), $realtime) || data[31:16] !== '0) begin
-      fail($sformatf("SEG_COUNT read %08h, not a count of the last 12 ring cycles (now %0d)", data,
-                     segments_output));
+    int          id;
+    id = ring_send(1'b0, ADDR_SEG_COUNT, '0);
+    ring_wait(id, data);
+    check_snapshot_read(ADDR_SEG_COUNT, data, frame_cycle[id]);
+  endtask
+
+  // STATUS, SEG_COUNT and ERR_COUNT in consecutive ring cycles, each checked.
+  // status_cycle is the core cycle in which the STATUS value was seen.
+  task automatic read_status_set(output logic [31:0] status, output int status_cycle);
+    logic [7:0]  addresses[3];
+    logic [31:0] data;
+    int          first;
+    addresses = '{ADDR_STATUS, ADDR_SEG_COUNT, ADDR_ERR_COUNT};
+    first     = next_frame_id;
+    foreach (addresses[k]) begin
+      void'(ring_send(1'b0, addresses[k], '0));
     end
+    foreach (addresses[k]) begin
+      ring_wait(first + k, data);
+      check_snapshot_read(addresses[k], data, frame_cycle[first + k]);
+      if (k == 0) begin
+        status       = data;
+        status_cycle = cycle;
+      end
+    end
+  endtask
+
+  // Polls the status set until busy is clear
+  task automatic watch_until_idle(output int clear_cycle);
+    logic [31:0] status;
+    int          seen;
+    for (int polls = 0; polls < 200; polls++) begin
+      read_status_set(status, seen);
+      if (status[8] === 1'b0) begin
+        clear_cycle = seen;
+        return;
+      end
+    end
+    finish_run("STATUS.busy never cleared");
   endtask
 
   // Once quiet: counters exact, no errors but the given ones, idle and not busy
@@ -1094,9 +1249,46 @@ module feldspar_fti_tb;
     check_quiet_status(0, 3'b000);
   endtask
 
+  // Valid segments use the two banks in turn. The writer may take the first
+  // word for a bank from three reads before the reader's last read of it.
+  // Words taken before the last read prove that the writer owned the bank
+  // while the reader still read it.
+  function automatic void check_bank_reuse();
+    segment valid[$];
+    segment previous;
+    int     release_cycle;
+    int     overlaps[2];
+
+    foreach (source[i]) begin
+      if (source[i].valid) begin
+        valid.push_back(source[i]);
+      end
+    end
+    overlaps = '{0, 0};
+    for (int n = 2; n < valid.size(); n++) begin
+      previous      = valid[n - 2];
+      release_cycle = previous.cycle0 + previous.fields.length - 3;
+      if (valid[n].first_word_cycle <= release_cycle) begin
+        fail($sformatf("segment %0d took its first word in cycle %0d, before its bank was released in cycle %0d",
+                       valid[n].index, valid[n].first_word_cycle, release_cycle));
+      end
+      if (valid[n].first_word_cycle < previous.cycle0 + previous.fields.length &&
+          (previous.fields.pointer / 4 == 1 || previous.fields.pointer / 4 == 2)) begin
+        overlaps[previous.fields.length == 16 ? 0 : 1]++;
+      end
+    end
+    $display("checked %0d bank hand-overs; the wrap in the last three reads met the writer %0d times at L = 16 and %0d at L = 512",
+             valid.size() - 2, overlaps[0], overlaps[1]);
+    if (overlaps[0] == 0 || overlaps[1] == 0) begin
+      fail("the wrap in the last three reads never met the writer at one of the lengths");
+    end
+  endfunction
+
   task automatic run_backtoback();
     int phases[$];
     int lengths[$] = '{512, 512, 512, 16, 16, 16, 16, 512, 16, 512, 16, 16, 512, 512};
+    int wrap_lengths[$] = '{16, 16, 16, 16, 16, 16, 16, 16, 512, 512, 512, 512, 16, 16, 512, 16, 16,
+                            512, 512, 16, 16, 16};
 
     for (int p = 0; p < 14; p++) begin
       phases.push_back(16 * p + pick(0, 15));
@@ -1115,6 +1307,15 @@ module feldspar_fti_tb;
       send(make_segment(pick(0, 4 * lengths[i] - 1), phases[i], lengths[i]));
     end
     wait_drain();
+
+    // Reads start at word 1 or 2, so the wrap to word 0 falls in the last
+    // three reads, after the writer has the bank back
+    source_stall = 0;
+    foreach (wrap_lengths[i]) begin
+      send(make_segment(4 + (3 * i) % 8, phases[i % 14], wrap_lengths[i]));
+    end
+    wait_drain();
+    check_bank_reuse();
     check_quiet_status(0, 3'b000);
   endtask
 
@@ -1343,7 +1544,7 @@ module feldspar_fti_tb;
     end
 
     // The first cycle whose edge samples the pin low is judged as in reset
-    core_reset_request = 8;
+    core_reset_request = CORE_RESET_MIN;
     repeat (3) @(negedge clk);
     test_mode_next = 1'b0;
     while (core_pin_low || cycle < core_release_cycle) begin
@@ -1404,7 +1605,7 @@ module feldspar_fti_tb;
         repeat (pick(1, 30)) @(negedge clk);
       end
       fork
-        core_reset(pick(4, 8));
+        core_reset(pick(CORE_RESET_MIN, 2 * CORE_RESET_MIN));
         begin
           repeat (2) @(negedge clk);
           send(random_segment(phases));
@@ -1422,7 +1623,7 @@ module feldspar_fti_tb;
     // Resets hitting each cycle around the first handshake after a reset
     for (int offset = 0; offset < 7; offset++) begin
       fork
-        core_reset(4);
+        core_reset(CORE_RESET_MIN);
         begin
           repeat (2) @(negedge clk);
           send(make_segment(pick(0, 63), phases[offset % 4], 16));
@@ -1490,7 +1691,7 @@ module feldspar_fti_tb;
         repeat (pick(0, 3)) @(posedge ring_clk);
       end
       fork
-        ring_reset(pick(4, 6));
+        ring_reset(pick(RING_RESET_MIN, RING_RESET_MIN + 2));
         begin
           // First frame goes out in the first cycle after the reset ends
           @(negedge ring_clk);
@@ -1539,7 +1740,7 @@ module feldspar_fti_tb;
         begin
           repeat (pick(0, 50)) @(negedge clk);
           fork
-            core_reset(4);
+            core_reset(round == 3 ? 3 * CORE_RESET_MIN : CORE_RESET_MIN);
             begin
               repeat (2) @(negedge clk);
               send(random_segment(phases));
@@ -1548,7 +1749,7 @@ module feldspar_fti_tb;
         end
         begin
           repeat (pick(0, 5)) @(negedge ring_clk);
-          ring_reset(4);
+          ring_reset(round == 3 ? 3 * RING_RESET_MIN : RING_RESET_MIN);
         end
       join
       set_enable(1'b1);
@@ -1560,66 +1761,151 @@ module feldspar_fti_tb;
     end
   endtask
 
-  // One indirect access with a reset started a given number of core cycles
-  // after its command frame. Kind 0 resets the core, 1 the ring, 2 both.
-  task automatic transfer_trial(bit read, int kind, int offset, int target);
+  // A core reset at a given place in the free-running snapshot loop, with
+  // counts that differ before and after it. The ring reset first restarts the
+  // loop, which then keeps step with the ring edges, so the place is fixed by
+  // a ring edge and a number of core edges after it.
+  task automatic snapshot_trial(int ring_offset, int core_offset, int segments, int errors);
+    int          anchor;
+    int          seen;
+    logic [31:0] status;
+
+    ring_reset(RING_RESET_MIN);
+    anchor = ring_release_cycle + 50 + ring_offset;
+    set_enable(1'b1);
+
+    // Old counts, and error flags cleared once captured
+    for (int e = 0; e < errors; e++) begin
+      send(descriptor_segment(encode(0, 0, 0)));
+    end
+    for (int n = 0; n < segments; n++) begin
+      send(make_segment(pick(0, 63), 0, 16, 1));
+    end
+    wait_drain();
+    repeat (14) @(posedge ring_clk);
+    reg_write(ADDR_STATUS, 32'h0000_0007);
+    expect_register("SEG_COUNT before the core reset", ADDR_SEG_COUNT, 32'(segments));
+    expect_register("ERR_COUNT before the core reset", ADDR_ERR_COUNT, 32'(errors));
+    status_mask  = 32'h0000_030f;
+    status_value = 32'h0000_0200;
+
+    // Every read from just before the reset until the new counts are certain
+    fork
+      core_reset_at(anchor, core_offset, CORE_RESET_MIN);
+      begin
+        while (ring_cycle < anchor - 2) begin
+          @(posedge ring_clk);
+        end
+        read_status_set(status, seen);
+        while (anchor_armed || core_pin_low || cycle < core_release_cycle + snapshot_age()) begin
+          read_status_set(status, seen);
+        end
+      end
+    join
+    expect_register("SEG_COUNT after the core reset", ADDR_SEG_COUNT, 32'd0);
+    expect_register("ERR_COUNT after the core reset", ADDR_ERR_COUNT, 32'd0);
+  endtask
+
+  // One indirect access with a reset placed by a ring edge counted from the
+  // command frame and a number of core edges after it. Kind 0 resets the
+  // core, 1 the ring, 2 both.
+  task automatic transfer_trial(bit read, int kind, int ring_offset, int core_offset, int target);
     taps_t       old_word;
     taps_t       new_word;
     taps_t       taps;
     int          id;
+    int          anchor;
     int          clear_cycle;
+    int          seen;
     logic [31:0] echo;
+    logic [31:0] status;
+    segment      probe;
 
+    if (!read && kind == 0 && enable_from == NEVER) begin
+      set_enable(1'b1);
+    end
     wait_coef_idle(clear_cycle);
     old_word = history[target].current();
     new_word = random_taps(0);
     stage_word(new_word);
-    id = ring_send(1'b1, ADDR_COEF_CMD, {23'd0, read, 8'(target)});
-    while (!frame_cycle.exists(id)) begin
-      @(negedge clk);
-    end
-    while (cycle < frame_cycle[id] + offset - 1) begin
-      @(negedge clk);
-    end
+
+    // The ring is idle, so the command goes out at the next ring edge.
+    @(negedge ring_clk);
+    id     = ring_send(1'b1, ADDR_COEF_CMD, {23'd0, read, 8'(target)});
+    anchor = ring_cycle + 1 + ring_offset;
     fork
       if (kind != 1) begin
-        core_reset(4);
+        core_reset_at(anchor, core_offset, CORE_RESET_MIN);
       end
       if (kind != 0) begin
-        ring_reset(4);
+        while (ring_cycle < anchor) begin
+          @(negedge ring_clk);
+        end
+        ring_reset(RING_RESET_MIN);
       end
     join
+    if (frame_ring_cycle[id] != anchor - ring_offset) begin
+      finish_run($sformatf("command frame sent in ring cycle %0d, not %0d", frame_ring_cycle[id],
+                           anchor - ring_offset));
+    end
+
+    // A core reset alone never loses a write
+    if (!read && kind == 0) begin
+      history[target].start_change(new_word, frame_cycle[id]);
+    end
+
+    // A segment of the written phase whose last word waits for busy to clear
+    // must use the new word, so busy cannot clear before the macro write.
+    if (!read && kind == 0) begin
+      probe      = make_segment(pick(0, 63), target, 16, 1);
+      hold_index = probe.index;
+      hold_word  = 15;
+      send(probe);
+    end
     ring_wait(id, echo);
-    wait_coef_idle(clear_cycle);
+    status_mask  = 32'h0000_000f;
+    status_value = 32'h0000_0000;
+    watch_until_idle(clear_cycle);
+    hold_index = -1;
 
     if (read) begin
       read_staged(taps);
-      if (taps !== new_word && taps !== old_word) begin
-        fail($sformatf("read of phase %0d with reset kind %0d at offset %0d returned %h, neither staged %h nor stored %h",
-                       target, kind, offset, taps, new_word, old_word));
+      if (kind == 0 && taps !== old_word) begin
+        fail($sformatf("read of phase %0d with a core reset at ring offset %0d, core offset %0d returned %h, not the stored %h",
+                       target, ring_offset, core_offset, taps, old_word));
+      end else if (taps !== new_word && taps !== old_word) begin
+        fail($sformatf("read of phase %0d with reset kind %0d at ring offset %0d, core offset %0d returned %h, neither staged %h nor stored %h",
+                       target, kind, ring_offset, core_offset, taps, new_word, old_word));
       end
     end else begin
+      if (kind == 0) begin
+        history[target].finish_change(clear_cycle);
+        wait_drain();
+      end
       read_phase(target, taps);
-      if (taps !== new_word && taps !== old_word) begin
-        fail($sformatf("write of phase %0d with reset kind %0d at offset %0d left %h, neither old %h nor new %h",
-                       target, kind, offset, taps, old_word, new_word));
-      end else if (taps !== old_word) begin
+      if (kind == 0 && taps !== new_word) begin
+        fail($sformatf("write of phase %0d with a core reset at ring offset %0d, core offset %0d left %h, not the new %h",
+                       target, ring_offset, core_offset, taps, new_word));
+      end else if (taps !== new_word && taps !== old_word) begin
+        fail($sformatf("write of phase %0d with reset kind %0d at ring offset %0d, core offset %0d left %h, neither old %h nor new %h",
+                       target, kind, ring_offset, core_offset, taps, old_word, new_word));
+      end
+      if (taps !== history[target].current()) begin
         history[target].start_change(taps, cycle);
         history[target].finish_change(cycle);
       end
     end
     check_phase(0);
-    expect_register("STATUS", ADDR_STATUS, 32'h0, 32'h0000_0007);
-    expect_register("SEG_COUNT", ADDR_SEG_COUNT, 32'h0);
-    expect_register("ERR_COUNT", ADDR_ERR_COUNT, 32'h0);
+    read_status_set(status, seen);
   endtask
 
   task automatic run_reset_xfer();
-    int    targets[2] = '{37, 150};
-    int    span;
-    int    clear_cycle;
-    int    id;
-    int    step;
+    int          targets[2] = '{37, 150};
+    int          span;
+    int          ring_span;
+    int          clear_cycle;
+    int          id;
+    int          trial;
     logic [31:0] echo;
 
     load_phase(0, random_taps(0));
@@ -1627,19 +1913,33 @@ module feldspar_fti_tb;
       load_phase(targets[i], random_taps(0));
     end
 
-    // Length of one undisturbed access in core cycles
+    // Snapshot loop, over 13 ring cycles, which hold more than one round of it
+    trial = 0;
+    for (int ring_offset = 0; ring_offset < 13; ring_offset++) begin
+      for (int core_offset = 0; core_offset < ring_in_core(); core_offset++) begin
+        snapshot_trial(ring_offset, core_offset, 1 + trial % 2, 1 + (trial / 2) % 2);
+        trial++;
+      end
+    end
+
+    // Length of one undisturbed access
     wait_coef_idle(clear_cycle);
     stage_word(random_taps(0));
     id = ring_send(1'b1, ADDR_COEF_CMD, {23'd0, 1'b1, 8'(targets[0])});
     ring_wait(id, echo);
     wait_coef_idle(clear_cycle);
-    span = clear_cycle - frame_cycle[id];
+    span      = clear_cycle - frame_cycle[id];
+    ring_span = (span + 4) / ring_in_core() + 1;
 
+    // Every core cycle from the command to past the completion. The ring reset
+    // alone is placed by whole ring cycles.
     for (int read = 0; read < 2; read++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        step = kind == 1 ? 10 : 1;
-        for (int offset = 0; offset <= span + 4; offset += step) begin
-          transfer_trial(read[0], kind, offset, targets[(offset + kind) % 2]);
+        for (int ring_offset = 0; ring_offset <= ring_span; ring_offset++) begin
+          for (int core_offset = 0; core_offset < (kind == 1 ? 1 : ring_in_core()); core_offset++) begin
+            transfer_trial(read[0], kind, ring_offset, core_offset,
+                           targets[(ring_offset + core_offset + kind) % 2]);
+          end
         end
       end
     end
@@ -1688,7 +1988,7 @@ module feldspar_fti_tb;
 
     case (test_name)
       "workload":   watchdog_ns = 60000.0;
-      "reset_xfer": watchdog_ns = 400000.0;
+      "reset_xfer": watchdog_ns = 1500000.0;
       default:      watchdog_ns = 100000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -1706,11 +2006,11 @@ module feldspar_fti_tb;
       fork
         begin
           repeat (pick(1, 40)) @(negedge clk);
-          core_reset(4);
+          core_reset(CORE_RESET_MIN);
         end
         begin
           repeat (pick(1, 4)) @(negedge ring_clk);
-          ring_reset(4);
+          ring_reset(RING_RESET_MIN);
         end
       join
     end

@@ -10,6 +10,10 @@ package fti_tb_pkg;
 
   localparam int NEVER = 32'h7fff_ffff;
 
+  // Minimum low time of each reset pin, in cycles of its own clock
+  localparam int CORE_RESET_MIN = 40;
+  localparam int RING_RESET_MIN = 4;
+
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
@@ -90,6 +94,7 @@ package fti_tb_pkg;
     bit          valid;
     words_t      words;
     int          descriptor_cycle;
+    int          first_word_cycle;
     int          last_word_cycle;
     int          cycle0;
     int          start_cycle;
@@ -106,6 +111,7 @@ package fti_tb_pkg;
       this.valid            = is_valid(this.fields);
       this.words            = words;
       this.descriptor_cycle = NEVER;
+      this.first_word_cycle = NEVER;
       this.last_word_cycle  = NEVER;
       this.cycle0           = NEVER;
       this.start_cycle      = NEVER;
