@@ -21,6 +21,7 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 03     da88c2a  detailed route       +171.0      0      +13.1     0         907        3,387
 04     1b17f19  sign-off             +61.5       0      +11.9     0         0          3,404
 06     a397892  sign-off, passed     +61.5       0      +11.9     0         0          3,404
+07     df2c8ca  sign-off, release    +61.5       0      +11.9     0         0          3,404
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:

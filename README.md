@@ -46,12 +46,27 @@ the measured size. No logic was added to reach the old figure.
 The RTL is frozen, with the outline that its first synthesis gave. From here
 on an RTL change needs a reason from a report, a review or a failing test.
 
-The block is signed off: `make signoff` at commit e65c25b rebuilt the layout,
-and the sign-off command ended in SIGNOFF PASS (29 checks passed, and frozen,
-antenna, rebuilt, levels and faults not applicable), with every own check
-passing (floorplan and chains, Vt shares, scan shift, and the four-state reset
-simulation on the RTL and the final netlist). Nothing stands in
-`signoff/pending`.
+The block is signed off: `make signoff` at commit df2c8ca rebuilt the
+layout, and the sign-off command ended in SIGNOFF PASS (29 checks passed, and
+frozen, antenna, rebuilt, levels and faults not applicable), with every own
+check passing (floorplan and chains, Vt shares, scan shift, and the four-state
+reset simulation on the RTL and the final netlist). The release bars
+(`signoff run --release`) passed at commit 241850e, on the same layout. Nothing
+stands in `signoff/pending`.
+
+Known weaknesses and open points:
+
+- Power and the static drop rest on the SRAMs' typical-only views and the
+  specification's macro power, so both are estimates.
+- The DRC deck runs on a sample of 36 of the die's 170 windows in each run.
+- The core reset's minimum of 40 cycles covers a hazard between the two
+  clocks that a simulation without delays cannot show. The bench applies the
+  minimum, but it would pass with 4-cycle resets too.
+- The crossings check is structural. Data stability under the handshakes is
+  shown only by the bench.
+- An invalid descriptor produces no output, so the four channels must see the
+  same valid descriptors for the downstream merge to stay paired (integration
+  notes, section 6).
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
 needed. The sign-off command holds the clock pins to 60 ps at TT, and the
