@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size about 50,000 placed cells; the bound is twice that
-cells = 100000
+# Planned size about 20,000 cells at TAPS 12, as the first synthesis
+# measured it (the first estimate was 50,000); the bound is twice that
+cells = 40000
 
 [limits]
 ir_drop_pct = 2.0
@@ -100,3 +101,9 @@ max    = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 11
+
+# Outline frozen at RTL freeze: die 164.052 x 92.340 um, core 159.732 x
+# 88.020 um, 54% utilization with scan flops
+[[goal]]
+figure = "die_area_um2"
+max    = 15148.6
