@@ -58,7 +58,7 @@ COMMON    = $(FLOW_SCRIPTS)/libraries.tcl tools/tools.mk
 floorplan: $(FLOOR_DIR)/floorplan.odb
 
 $(FLOOR_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl constraints.tcl pins.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FUNC_SDC) $(COMMON) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl outline.tcl constraints.tcl pins.tcl),$(LAYOUT_VERSION))
 
 $(FLOOR_DIR)/floorplan.odb: $(FLOOR_DIR)/inputs.sha
 	$(call layout,$(FLOOR_DIR),$(FLOW_SCRIPTS)/floorplan.tcl,floorplan,$(STAGE_ENV) NETLIST=$(SYNTH_DIR)/synth.v)

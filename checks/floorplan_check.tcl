@@ -105,9 +105,50 @@ judge [expr {$aspect >= $low && $aspect <= $high}] aspect \
 judge [expr {$core_height >= $min_core_height}] core_height \
     [format "%.2f um, at least %.0f" $core_height $min_core_height]
 
+# Frozen outline and macro origins
+source [file join [file dirname [info script]] .. flow outline.tcl]
+
+proc near {a b} {
+    expr {abs($a - $b) < 0.0005}
+}
+
+set frozen_core [list $outline_margin $outline_margin \
+    [expr {$outline_margin + $outline_core_width}] [expr {$outline_margin + $outline_core_height}]]
+set placed_core [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set placed_die  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_ok 1
+foreach placed $placed_core frozen $frozen_core {
+    set core_ok [expr {$core_ok && [near $placed $frozen]}]
+}
+judge $core_ok frozen_core "placed [join $placed_core { }], frozen [join $frozen_core { }] um"
+set die_ok 1
+foreach placed $placed_die frozen [list 0 0 $outline_die_width $outline_die_height] {
+    set die_ok [expr {$die_ok && [near $placed $frozen]}]
+}
+judge $die_ok frozen_die "placed [join $placed_die { }], frozen 0 0 $outline_die_width $outline_die_height um"
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+foreach {macro x y orientation} $outline_macros {
+    set found {}
+    foreach inst $macros {
+        if {[string match *$macro.* [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        judge 0 frozen_macro "$macro matches [llength $found] macros"
+        continue
+    }
+    set inst [lindex $found 0]
+    set box [$inst getBBox]
+    set placed_x [microns [$box xMin]]
+    set placed_y [microns [$box yMin]]
+    judge [expr {[near $placed_x $x] && [near $placed_y $y] && [$inst getOrient] eq $orientation}] frozen_macro \
+        [format "%s at %.3f %.3f %s, frozen %.3f %.3f %s" $macro $placed_x $placed_y [$inst getOrient] $x $y $orientation]
+}
+
 dict for {name count} $macro_counts {
     set found [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $name]]
     judge [expr {$found == $count}] macro_count "$found of $name, expected $count"
@@ -255,6 +296,34 @@ foreach bterm [$block getBTerms] {
     incr pins_checked
 }
 judge [expr {$pins_checked > 0}] pin_edges "$pins_checked signal pins checked"
+
+# North pins within their frozen stretches
+set north_groups [list ring $outline_ring_pins {ring_*} \
+    core $outline_core_pins {clk rst_n test_mode scan_*}]
+foreach {group stretch patterns} $north_groups {
+    lassign $stretch from to
+    set count 0
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set member 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set member 1
+            }
+        }
+        if {!$member} continue
+        incr count
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[microns [$box xMin]] < $from - 0.0005 || [microns [$box xMax]] > $to + 0.0005} {
+                lappend outside $name
+            }
+        }
+    }
+    judge [expr {$count > 0 && [llength $outside] == 0}] pin_stretch \
+        "$group pins: $count within $from to $to um[expr {[llength $outside] ? ", outside: [lrange $outside 0 4]" : ""}]"
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains

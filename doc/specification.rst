@@ -627,7 +627,11 @@ Die                             164.052 x 92.340 um, a margin of 2.16 um on
                                 every side
 ==============================  ==============================================
 
-The outline is frozen with the RTL (section 15) and never grows.
+The outline is frozen with the RTL (section 15). The core, the die, the
+region bounds of section 11.2 and the macro origins are inputs of the
+floorplan from then on, so a new netlist, a new tool version or an ECO cannot
+move them. The floorplan check fails when the placed core, the die or a macro
+origin differs from them.
 
 11.2 Regions
 ------------
@@ -670,6 +674,38 @@ fits in it. The widths as built are listed below.
 | output             |         |          | and port buffers at the east edge        |
 +--------------------+---------+----------+------------------------------------------+
 
+The region bounds, measured from the die origin, are listed below. Each width
+is its share of the core width or its minimum, rounded down to whole sites,
+and the input strip starts at the core's west edge.
+
+==================  ==========  ==========
+Region              West (um)   East (um)
+==================  ==========  ==========
+Input strip         2.160       14.904
+Coefficient block   14.904      64.314
+Gap                 64.314      66.744
+Record block        66.744      99.414
+Unroller            99.414      108.972
+Interpolator        108.972     161.892
+==================  ==========  ==========
+
+Each ``lo`` macro stands at the west bound of its block, and each ``hi`` macro
+ends at the east bound, with its origin rounded down to whole sites from the
+core's west edge. Bank 1 stands 20 steps of 2.16 um above the south core edge,
+the first step that clears the 42 um of bank 0. The origins, the lower left
+corners of the placed boxes, are listed below.
+
+==============  ==========  ==========  ===========
+Macro           x (um)      y (um)      Orientation
+==============  ==========  ==========  ===========
+``u_coef_lo``   14.904      2.160       MY
+``u_coef_hi``   47.574      2.160       R0
+``u_bank0_lo``  66.744      2.160       MY
+``u_bank0_hi``  91.044      2.160       R0
+``u_bank1_lo``  66.744      45.360      MY
+``u_bank1_hi``  91.044      45.360      R0
+==============  ==========  ==========  ===========
+
 The coefficient macros and bank 0 stand flush with the south core edge, and
 bank 1 stands 1.2 um above bank 0. Every macro signal pin lies on one vertical
 edge on M4, and only R0 and MY are used, so each pair of macros faces one
@@ -692,7 +728,10 @@ The segment and descriptor ports are on the west edge, facing the memory
 controller, and the outputs on the east edge, facing the averaging and
 decimation block. On the north edge the ring ports, ``ring_clk`` and
 ``ring_rst_n`` lie above the coefficient block, and ``clk``, ``rst_n``, the
-test controls and the scan ports above the datapath. Pins are on M4 on the
+test controls and the scan ports above the datapath. The ring pins take the
+stretch over the coefficient block (14.904 to 64.314 um), and the core's
+clock, reset, test and scan pins the stretch from the record block's east
+bound to the core's east edge (99.414 to 161.892 um). Pins are on M4 on the
 west and east edges and on M5 on the north edge.
 
 12. Power grid and static drop
