@@ -121,17 +121,33 @@ The Makefile builds the views below from a clean checkout. ``make views``
 writes all but the Vt report into ``build/be/views``, and ``make
 check-vt-final`` writes the Vt report to ``build/checks/vt_report.txt``.
 
-==================  ========================================================
-View                Content
-==================  ========================================================
-GDS                 Merged layout of the standard cells. The SRAM macros are
-                    references to cells without layout, because the kit
-                    supplies none.
-LEF                 Abstract with pins and obstructions for the top's router
-Liberty             Timing view for each corner (SS, TT and FF), written from
-                    constraints without driving cells
-Netlist             Final Verilog netlist, scan chains stitched
-SPEF                Parasitics of the final layout for each corner
-SDC                 Functional constraints as signed off
-Vt report           Vt shares by cell count and by area
-==================  ========================================================
+=========  ==============================  ==========================================
+View       File                            Content
+=========  ==============================  ==========================================
+GDS        ``feldspar_fti.gds``            Merged layout of the standard cells. The
+                                           SRAM macros are references to cells
+                                           without layout, because the kit supplies
+                                           none.
+LEF        ``feldspar_fti.lef``            Abstract with pins and obstructions for
+                                           the top's router
+Liberty    ``feldspar_fti_ss.lib``,        Timing view for each corner, each written
+           ``feldspar_fti_tt.lib``,        in a session of its own from the
+           ``feldspar_fti_ff.lib``         functional constraints without driving
+                                           cells
+Netlist    ``feldspar_fti.v``              Final Verilog netlist, scan chains
+                                           stitched
+SPEF       ``feldspar_fti_ss.spef``,       Parasitics of the final layout for each
+           ``feldspar_fti_tt.spef``,       corner
+           ``feldspar_fti_ff.spef``
+SDC        ``feldspar_fti_func.sdc``       Constraints of the func mode as signed
+                                           off (``test_mode`` and ``scan_en`` at 0,
+                                           ``clk`` at 941 ps)
+SDC        ``feldspar_fti_shift.sdc``      Constraints of the shift mode as signed
+                                           off (``test_mode`` and ``scan_en`` at 1,
+                                           both clocks at 10 ns), for the top's
+                                           timing of the scan chains
+Vt report  ``vt_report.txt``               Vt shares by cell count and by area
+=========  ==============================  ==========================================
+
+The top times the block in both modes of the specification, section 10,
+each with its own SDC. The Liberty views model the func mode only.

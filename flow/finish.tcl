@@ -39,8 +39,12 @@ foreach corner {tt ff} {
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
+# One file for each mode, as signed off
+foreach mode {func shift} {
+    set_mode $mode
+    write_sdc $stage_dir/${design}_$mode.sdc
+}
 set_mode func
-write_sdc $stage_dir/$design.sdc
 
 # ------------------------------------------------------------------------------
 # Final timing
