@@ -441,6 +441,11 @@ below, or the order is stated to be free.
 |                                | ``COEF_DATA7`` keep their previous content. The  |
 |                                | host repeats the access                          |
 +--------------------------------+--------------------------------------------------+
+| Ring reset released while the  | ``SEG_COUNT``, ``ERR_COUNT`` and ``STATUS.idle`` |
+| core is still in reset         | read 0 until the core has left its reset and the |
+|                                | next snapshot has been copied, because the core  |
+|                                | captures no snapshot while in reset              |
++--------------------------------+--------------------------------------------------+
 | Ring reset alone during        | ``CTRL.enable`` is cleared, so the writer takes  |
 | traffic                        | no new descriptor after the segment in progress, |
 |                                | which is output as usual. ``SEG_COUNT``,         |

@@ -217,6 +217,10 @@ w mod 256. A word transferred in cycle t is written at the macro in
 cycle t+2 (address presented in cycle t+2, taken at edge t+3). Valid segments
 use the two banks in turn.
 
+A record macro is enabled only in a cycle in which it is written or read. A
+valid segment of L words therefore takes exactly L write cycles and, in its
+readout, exactly L read cycles in its bank's two macros.
+
 The words of an invalid descriptor are consumed and discarded. No bank is used
 and nothing is output for it. The error is counted in ``ERR_COUNT`` and flagged
 in ``STATUS`` when the writer takes the descriptor, and the next segment is
@@ -331,7 +335,9 @@ phase. An indirect write writes both macros in one cycle, and an indirect read
 reads both into the core's read holding register.
 
 A prefetch has priority over an indirect access in the same cycle, and the
-indirect access takes the next cycle without a prefetch. A segment uses the
+indirect access takes the next cycle without a prefetch. The two macros are
+enabled in the same cycles, once for the prefetch of each valid segment and
+once for each indirect access. A refused ``COEF_CMD`` write issues no access. A segment uses the
 phase word as its prefetch read it, old or new, in all four lanes and every
 group. The rules that the host sees are given in the Feldspar-FTI interface.
 
@@ -509,6 +515,12 @@ source must then abandon its outstanding segments and resume with a new
 descriptor, followed by that segment's word 0, because a valid/ready stream
 carries no framing that the block could search for.
 
+The core captures no snapshot while its reset is asserted. A ring reset
+clears the snapshot shadow, so after the ring's release ``SEG_COUNT``,
+``ERR_COUNT`` and ``STATUS.idle`` read 0 until a snapshot has been copied.
+When the ring leaves its reset before the core, they read 0 at least until
+the core has left its reset.
+
 A ring reset alone clears ``CTRL.enable``, so the writer takes no new
 descriptor after the segment in progress until enable is written again. The
 data registers of every crossing have no reset and are clocked only by their
@@ -588,7 +600,8 @@ Chain       Clock         Contents
 No chain crosses a clock domain, so no lockup latch is needed, and no chain
 ends on the first stage of a synchronizer. While ``test_mode`` is high, the
 reset synchronizers are bypassed and the macros' chip enables are held
-inactive, so that neither shift nor capture writes them. The SRAM contents are
+inactive, so that no macro is enabled at any ``clk`` edge and neither shift
+nor capture reads or writes the arrays. The SRAM contents are
 undefined after a scan test, and the coefficients must be loaded again.
 Capture runs the functional paths at the shift clock, which the func mode's
 941 ps covers.
