@@ -126,7 +126,7 @@ views: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
 
 # Netlist, abstract, parasitics and constraints
 $(VIEWS_DIR)/inputs.sha: $(VT_DIR)/vt_recovery.odb FORCE
-	$(call stamp,$(VT_DIR)/vt_recovery.odb $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(VT_DIR)/vt_recovery.odb $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/report_units.tcl,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/inputs.sha
 	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/finish.tcl,finish,$(BE_ENV) INPUT=$(VT_DIR)/vt_recovery.odb)

@@ -50,3 +50,7 @@ set_mode func
 # Final timing
 # ------------------------------------------------------------------------------
 report_stage finish
+
+# Worst setup path of every unit
+set result $stage_dir
+source $flow_dir/report_units.tcl
