@@ -120,12 +120,16 @@ set core_ok 1
 foreach placed $placed_core frozen $frozen_core {
     set core_ok [expr {$core_ok && [near $placed $frozen]}]
 }
-judge $core_ok frozen_core "placed [join $placed_core { }], frozen [join $frozen_core { }] um"
+proc microns_text {values} {
+    join [lmap value $values {format %.3f $value}] " "
+}
+judge $core_ok frozen_core "placed [microns_text $placed_core], frozen [microns_text $frozen_core] um"
 set die_ok 1
 foreach placed $placed_die frozen [list 0 0 $outline_die_width $outline_die_height] {
     set die_ok [expr {$die_ok && [near $placed $frozen]}]
 }
-judge $die_ok frozen_die "placed [join $placed_die { }], frozen 0 0 $outline_die_width $outline_die_height um"
+judge $die_ok frozen_die \
+    "placed [microns_text $placed_die], frozen [microns_text [list 0 0 $outline_die_width $outline_die_height]] um"
 
 # ------------------------------------------------------------------------------
 # Macros
