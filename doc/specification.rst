@@ -946,4 +946,7 @@ corners, are in the runs record (run 04).
 
 The RTL is frozen at this point, with ``TAPS`` = 12. From now on a change to
 the RTL needs a reason from a report, a review or a failing test. The outline
-of section 11.1 is frozen with the RTL.
+of section 11.1, the region bounds and the macro origins of section 11.2 are
+frozen with the RTL and are inputs of the floorplan. The locked limits bound
+the cell count at 40,000, twice the measured size, and hold the die area of
+15,148.6 um2 as a goal.
