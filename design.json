@@ -72,6 +72,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=reset_xfer",
+      "+test=testmode",
       "+test=random +seed=1"
     ]
   },

@@ -68,6 +68,10 @@ module feldspar_fti_tb;
   bit          finished    = 1'b0;
   bit          verbose     = 1'b0;
 
+  // Port outputs are not judged in test mode, where scan_en opens every
+  // clock gate and frames and groups may carry anything.
+  bit          judging     = 1'b1;
+
   bit          workload_figures = 1'b0;
   int          segment_cycles   = 0;
   int          latency_cycles   = 0;
@@ -306,6 +310,9 @@ module feldspar_fti_tb;
         core_released_at   = cycle + 2;
       end
     end else if (core_reset_request > 0) begin
+      if (probe_armed) begin
+        resets_seen++;
+      end
       rst_n              <= 1'b0;
       core_pin_low       = 1'b1;
       core_low_count     = 0;
@@ -391,6 +398,7 @@ module feldspar_fti_tb;
     item.cycle0      = start;
     item.start_cycle = start + LATENCY;
     readout_free     = start + item.fields.length;
+    count_record_enables(item.fields.length);
     cycle0_log.push_back(start);
     expected.push_back(item);
   endfunction
@@ -478,6 +486,9 @@ module feldspar_fti_tb;
     // The snapshot loop may wait for the core through its reset.
     if (cycle == core_release_cycle && epoch_stale[epoch_stale.size() - 1] == NEVER) begin
       epoch_stale[epoch_stale.size() - 1] = cycle;
+    end
+    if (!judging) begin
+      return;
     end
 
     if (core_in_reset(cycle)) begin
@@ -575,11 +586,12 @@ module feldspar_fti_tb;
 
     if (word_offering && seg_valid && seg_ready === 1'b1) begin
       item = source[word_segment];
-      if (item.descriptor_cycle > cycle - 2) begin
+      if (judging && item.descriptor_cycle > cycle - 2) begin
         fail($sformatf("cycle %0d seg_ready accepted word %0d of segment %0d less than two cycles after its descriptor",
                        cycle, word_next, item.index));
       end
-      if (word_segment > disabled_last && cycle >= disabled_from && cycle < disabled_until) begin
+      if (judging && word_segment > disabled_last && cycle >= disabled_from &&
+          cycle < disabled_until) begin
         fail($sformatf("cycle %0d segment %0d started while enable was clear", cycle, item.index));
       end
       if (word_next == 0) begin
@@ -602,11 +614,126 @@ module feldspar_fti_tb;
   endfunction
 
   always @(negedge clk) begin
+    if (!finished) begin
+      check_macro_edge();
+    end
     if (cycle >= core_judge_from && cycle != core_unjudged && !finished) begin
       check_core_outputs();
     end
     track_transfers();
   end
+
+  // ===========================================================================
+  // Macro enables
+  // ===========================================================================
+  localparam int SLOTS = fti_macro_probe::SLOTS;
+
+  bit              probe_armed      = 1'b0;
+  int              resets_seen      = 0;
+  longint unsigned enables_before[SLOTS];
+  logic            test_mode_before = 1'b0;
+
+  // Expected counts from the arming on, for a run without resets. Valid
+  // segments alternate between the banks and are summed by parity.
+  longint          record_enables[2][2] = '{'{0, 0}, '{0, 0}};
+  int              prefetches           = 0;
+  int              accesses_issued      = 0;
+
+  // Each word is written once and read once, two enables of its macro
+  function automatic void count_record_enables(int length);
+    int low_words;
+    low_words = length < 256 ? length : 256;
+    record_enables[prefetches % 2][0] += 2 * low_words;
+    record_enables[prefetches % 2][1] += 2 * (length - low_words);
+    prefetches++;
+  endfunction
+
+  // The counts start at the first release of the core reset, before which
+  // the enable registers may hold anything.
+  function automatic void arm_probe();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (fti_macro_probe::instances[slot] != 1) begin
+        fail($sformatf("macro probe found %0d instances of %s", fti_macro_probe::instances[slot],
+                       fti_macro_probe::NAMES[slot]));
+      end
+    end
+    if (fti_macro_probe::unknown != 0) begin
+      fail($sformatf("macro probe could not place %0d macros", fti_macro_probe::unknown));
+    end
+    fti_macro_probe::clear();
+    enables_before   = fti_macro_probe::enables;
+    test_mode_before = test_mode;
+    probe_armed      = 1'b1;
+  endfunction
+
+  // Called at each falling edge, one rising edge after the last call
+  function automatic void check_macro_edge();
+    longint unsigned step[SLOTS];
+
+    if (!probe_armed) begin
+      if (cycle == core_release_cycle) begin
+        arm_probe();
+      end
+      return;
+    end
+
+    foreach (step[slot]) begin
+      step[slot] = fti_macro_probe::enables[slot] - enables_before[slot];
+    end
+    if (step[fti_macro_probe::COEF_LO] != step[fti_macro_probe::COEF_HI]) begin
+      fail($sformatf("cycle %0d coefficient macros enabled apart: u_coef_lo %0d, u_coef_hi %0d",
+                     cycle, step[fti_macro_probe::COEF_LO], step[fti_macro_probe::COEF_HI]));
+    end
+    if (test_mode_before !== 1'b0) begin
+      foreach (step[slot]) begin
+        if (step[slot] != 0) begin
+          fail($sformatf("cycle %0d u_%s enabled at an edge in test mode", cycle,
+                         fti_macro_probe::NAMES[slot]));
+        end
+      end
+    end
+    enables_before   = fti_macro_probe::enables;
+    test_mode_before = test_mode;
+  endfunction
+
+  // Totals of a run without resets: a record macro is enabled only to write
+  // or read a word, and both coefficient macros once per prefetch and once
+  // per issued indirect access.
+  function automatic void check_macro_totals();
+    longint unsigned seen[SLOTS];
+    longint          coefficient;
+    bit              straight;
+    bit              crossed;
+
+    if (!probe_armed) begin
+      fail("macro probe never armed");
+      return;
+    end
+    if (resets_seen != 0) begin
+      return;
+    end
+    seen        = fti_macro_probe::enables;
+    coefficient = longint'(prefetches) + longint'(accesses_issued);
+    $display("macro enables: banks %0d %0d %0d %0d, coefficients %0d %0d for %0d prefetches and %0d accesses",
+             seen[0], seen[1], seen[2], seen[3], seen[fti_macro_probe::COEF_LO],
+             seen[fti_macro_probe::COEF_HI], prefetches, accesses_issued);
+
+    straight = seen[0] == record_enables[0][0] && seen[1] == record_enables[0][1] &&
+               seen[2] == record_enables[1][0] && seen[3] == record_enables[1][1];
+    crossed  = seen[0] == record_enables[1][0] && seen[1] == record_enables[1][1] &&
+               seen[2] == record_enables[0][0] && seen[3] == record_enables[0][1];
+    if (!straight && !crossed) begin
+      fail($sformatf("record macro enables %0d %0d %0d %0d, expected %0d %0d %0d %0d with the banks in either order",
+                     seen[0], seen[1], seen[2], seen[3], record_enables[0][0],
+                     record_enables[0][1], record_enables[1][0], record_enables[1][1]));
+    end
+    for (int slot = fti_macro_probe::COEF_LO; slot <= fti_macro_probe::COEF_HI; slot++) begin
+      if (seen[slot] != coefficient) begin
+        fail($sformatf("u_%s enabled %0d times, expected %0d", fti_macro_probe::NAMES[slot],
+                       seen[slot], coefficient));
+      end
+    end
+  endfunction
 
   // ===========================================================================
   // Ring side state, driver and monitor
@@ -674,6 +801,9 @@ module feldspar_fti_tb;
         shadow_cleared_until = cycle + 2 * ring_in_core() + snapshot_age();
       end
     end else if (ring_reset_request > 0) begin
+      if (probe_armed) begin
+        resets_seen++;
+      end
       ring_rst_n         <= 1'b0;
       ring_pin_low       = 1'b1;
       ring_low_count     = 0;
@@ -733,11 +863,13 @@ module feldspar_fti_tb;
           wanted.data = ID_VALUE;
         end
       end
-      if (seen !== wanted) begin
+      if (judging && seen !== wanted) begin
         fail($sformatf("ring cycle %0d ring_out expected {%s} seen {%s}", ring_cycle,
                        frame_text(wanted), frame_text(seen)));
       end
-      frames_checked++;
+      if (judging) begin
+        frames_checked++;
+      end
       if (previous_id >= 0) begin
         responses[previous_id] = seen;
         dropped[previous_id]   = lost;
@@ -772,7 +904,7 @@ module feldspar_fti_tb;
         finish_run($sformatf("no ring response to frame %0d", id));
       end
     end
-    if (dropped[id]) begin
+    if (judging && dropped[id]) begin
       fail($sformatf("ring frame %0d dropped outside a ring reset", id));
     end
     data = responses[id].data;
@@ -829,6 +961,7 @@ module feldspar_fti_tb;
     stage_word(taps);
     id = ring_send(1'b1, ADDR_COEF_CMD, {23'd0, 1'b0, 8'(phase)});
     ring_wait(id, echo);
+    accesses_issued++;
     history[phase].start_change(taps, frame_cycle[id]);
     wait_coef_idle(clear_cycle);
     history[phase].finish_change(clear_cycle);
@@ -860,6 +993,7 @@ module feldspar_fti_tb;
     logic [31:0] echo;
     wait_coef_idle(clear_cycle);
     ring_wait(ring_send(1'b1, ADDR_COEF_CMD, {23'd0, 1'b1, 8'(phase)}), echo);
+    accesses_issued++;
     wait_coef_idle(clear_cycle);
     read_staged(taps);
   endtask
@@ -1423,6 +1557,7 @@ module feldspar_fti_tb;
     void'(ring_send(1'b1, ADDR_COEF_DATA + 8'd3, ~data_register(taps, 3)));
     void'(ring_send(1'b1, ADDR_COEF_CMD, {23'd0, 1'b1, 8'(phases[0])}));
     ring_wait(first + 2, data);
+    accesses_issued++;
     history[other].start_change(taps, frame_cycle[id]);
     ring_wait(first, data);
     if (data[8] !== 1'b1) begin
@@ -1756,9 +1891,81 @@ module feldspar_fti_tb;
       wait_drain();
       check_quiet_status(0, 3'b000);
     end
+    held_core_trial(phases);
     foreach (phases[i]) begin
       check_phase(phases[i]);
     end
+  endtask
+
+  // The ring leaves its reset while the core is still held in reset. The core
+  // captures no snapshot in reset, and every count and status read until the
+  // core's release must show the reset values, never the old counts.
+  task automatic held_core_trial(int phases[$]);
+    logic [7:0]  addresses[3];
+    logic [31:0] data;
+    int          first;
+    int          held_reads;
+    int          errors;
+    int          segments;
+
+    errors   = pick(1, 3);
+    segments = pick(2, 4);
+    for (int e = 0; e < errors; e++) begin
+      send(descriptor_segment(encode(0, 0, 0)));
+    end
+    for (int n = 0; n < segments; n++) begin
+      send(make_segment(pick(0, 63), phases[n % 3], 16, 1));
+    end
+    wait_drain();
+    repeat (14) @(posedge ring_clk);
+    expect_register("SEG_COUNT before the held core reset", ADDR_SEG_COUNT, 32'(segments_output));
+    expect_register("ERR_COUNT before the held core reset", ADDR_ERR_COUNT, 32'(errors_taken));
+    status_mask  = 32'h0000_000f;
+    status_value = 32'h0000_0000;
+
+    addresses  = '{ADDR_STATUS, ADDR_SEG_COUNT, ADDR_ERR_COUNT};
+    held_reads = 0;
+    fork
+      core_reset(600);
+      begin
+        while (!core_in_reset(cycle)) begin
+          @(negedge clk);
+        end
+        repeat (pick(0, 20)) @(negedge clk);
+        ring_reset(RING_RESET_MIN);
+
+        // A copy needs a capture after the release and two ring cycles to
+        // return, so reads sent before the release must read zero.
+        while (core_pin_low) begin
+          first = next_frame_id;
+          foreach (addresses[k]) begin
+            void'(ring_send(1'b0, addresses[k], '0));
+          end
+          foreach (addresses[k]) begin
+            ring_wait(first + k, data);
+            if (frame_cycle[first + k] < core_release_cycle) begin
+              held_reads++;
+              if (data !== 32'd0) begin
+                fail($sformatf("cycle %0d register %02h read %08h with the core in reset after a ring reset",
+                               frame_cycle[first + k], addresses[k], data));
+              end
+            end else begin
+              check_snapshot_read(addresses[k], data, frame_cycle[first + k]);
+            end
+          end
+        end
+      end
+    join
+    if (held_reads < 9) begin
+      fail($sformatf("only %0d reads with the core held in reset", held_reads));
+    end
+
+    set_enable(1'b1);
+    for (int n = 0; n < 2; n++) begin
+      send(make_segment(pick(0, 63), phases[n], 16));
+    end
+    wait_drain();
+    check_quiet_status(0, 3'b000);
   endtask
 
   // A core reset at a given place in the free-running snapshot loop, with
@@ -1945,6 +2152,100 @@ module feldspar_fti_tb;
     end
   endtask
 
+  // Register traffic and short segments while test mode is high. Values are
+  // not checked and nothing waits on busy, because scan_en may be high.
+  task automatic test_mode_traffic(int phases[$]);
+    logic [31:0] data;
+    int          first;
+
+    first = source.size();
+    set_enable(1'b1);
+    foreach (phases[i]) begin
+      send(make_segment(pick(0, 63), phases[i], 16));
+    end
+    foreach (phases[i]) begin
+      stage_word(random_taps(0));
+      reg_write(ADDR_COEF_CMD, {23'd0, 1'b0, 8'(phases[i])});
+      repeat (12) @(posedge ring_clk);
+      reg_write(ADDR_COEF_CMD, {23'd0, 1'b1, 8'(phases[i])});
+      repeat (12) @(posedge ring_clk);
+      reg_read(ADDR_COEF_DATA, data);
+      reg_read(ADDR_STATUS, data);
+      reg_read(ADDR_SEG_COUNT, data);
+    end
+    repeat (200) @(negedge clk);
+    if (scan_en == 1'b0 && word_segment <= first) begin
+      fail("no segment was written in test mode with scan_en low");
+    end
+  endtask
+
+  task automatic run_testmode();
+    int phases[$] = '{70, 140, 210};
+
+    load_random_phases(phases, 4);
+    source_stall = 10;
+    for (int i = 0; i < 4; i++) begin
+      send(random_segment(phases));
+    end
+    wait_drain();
+    check_quiet_status(0, 3'b000);
+
+    // Both resets, released in test mode
+    judging = 1'b0;
+    fork
+      ring_reset(RING_RESET_MIN);
+      core_reset(CORE_RESET_MIN);
+      begin
+        @(negedge clk);
+        while (!(core_pin_low && ring_pin_low)) begin
+          @(negedge clk);
+        end
+        test_mode_next = 1'b1;
+      end
+    join
+
+    source_stall = 0;
+    scan_en      = 1'b0;
+    test_mode_traffic(phases);
+    scan_en      = 1'b1;
+    test_mode_traffic(phases);
+
+    // Both resets again. Test mode falls only after both synchronizers have
+    // taken the low pins, because the internal resets must not drop when the
+    // reset path changes.
+    scan_en = 1'b0;
+    repeat (4) @(negedge clk);
+    fork
+      ring_reset(RING_RESET_MIN + 4);
+      core_reset(CORE_RESET_MIN + 4 * ring_in_core());
+      begin
+        @(negedge clk);
+        while (!(core_pin_low && ring_pin_low)) begin
+          @(negedge clk);
+        end
+        repeat (3) @(posedge ring_clk);
+        @(negedge clk);
+        test_mode_next = 1'b0;
+        repeat (2) @(negedge clk);
+        judging = 1'b1;
+      end
+    join
+
+    // The arrays are undefined after test mode
+    start_up();
+    foreach (phases[i]) begin
+      load_phase(phases[i], random_taps(4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(random_segment(phases));
+    end
+    wait_drain();
+    foreach (phases[i]) begin
+      check_phase(phases[i]);
+    end
+    check_quiet_status(0, 3'b000);
+  endtask
+
   task automatic run_random();
     int         phases[$];
     int         invalid_count;
@@ -2029,8 +2330,10 @@ module feldspar_fti_tb;
       "reset_both": run_reset_both();
       "reset_xfer": run_reset_xfer();
       "random":     run_random();
+      "testmode":   run_testmode();
       default:      finish_run($sformatf("unknown test %s", test_name));
     endcase
+    check_macro_totals();
     finish_run("");
   end
 

@@ -3,6 +3,8 @@
 // Simulation model of the 256x32 record macro
 // =============================================================================
 
+`include "tb/models/fti_macro_probe.svh"
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -24,6 +26,19 @@ module fakeram7_256x32 (
       end
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Enable count for the testbench
+  int probe_slot;
+
+  initial begin
+    probe_slot = fti_macro_probe::place($sformatf("%m"), 1'b0);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      fti_macro_probe::count(probe_slot);
     end
   end
 

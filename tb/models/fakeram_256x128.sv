@@ -3,6 +3,8 @@
 // Simulation model of the 256x128 coefficient macro
 // =============================================================================
 
+`include "tb/models/fti_macro_probe.svh"
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -24,6 +26,19 @@ module fakeram_256x128 (
       end
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Enable count for the testbench
+  int probe_slot;
+
+  initial begin
+    probe_slot = fti_macro_probe::place($sformatf("%m"), 1'b1);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      fti_macro_probe::count(probe_slot);
     end
   end
 
