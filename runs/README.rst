@@ -22,6 +22,7 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 04     1b17f19  sign-off             +61.5       0      +11.9     0         0          3,404
 06     a397892  sign-off, passed     +61.5       0      +11.9     0         0          3,404
 07     df2c8ca  sign-off, release    +61.5       0      +11.9     0         0          3,404
+08     45ce724  release 1.0          +61.5       0      +11.9     0         0          3,404
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -34,6 +35,9 @@ Notes on the table:
 - The figures of runs 04 and 06 are the sign-off command's, after Vt
   recovery. Their DRC count leaves out the 16 rules that stock blocks break
   (27,145 markers). Run 05 is the record of the own checks on bad inputs.
+- Run 08 rebuilt the layout of run 06 from the frozen floorplan inputs, to
+  the same final DEF, and adds the release bars, the mutant draws 2 to 4 and
+  the DRC draws 2 to 8.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run, which the sign-off command's ``record`` check compares with.

@@ -9,7 +9,7 @@ feldspar_fti,exceptions,18
 feldspar_fti,hold_slack_ns,0.011915
 feldspar_fti,max_delays_ns,10.941
 feldspar_fti,period_ns,0.941
-feldspar_fti,power_mw,61.6029
+feldspar_fti,power_mw,61.6202
 feldspar_fti,setup_slack_ns,0.061515
 feldspar_fti,synth_cells,18011
 feldspar_fti,timed_endpoints,18637
