@@ -19,7 +19,7 @@ The picture shows the placed cells and macros of the signed-off layout, drawn by
 ## Targets and results
 
 The table gives the specification's targets against the figures of the
-recorded sign-off run (run 06 in `runs/`, commit a397892).
+release sign-off run (run 08 in `runs/`, commit 45ce724).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,36 +29,43 @@ recorded sign-off run (run 06 in `runs/`, commit a397892).
 | Latency, first word read to first output | constant, at most 11 cycles | 10, every pointer and phase | bench, `FIGURE latency_cycles` |
 | Arithmetic | bit-exact against the reference model | bit-exact, 10 runs, RTL and netlists | sign-off `bench`, `gatesim` |
 | Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | `checks/vt_report.py` |
-| Outline | about 2:1, 54% starting utilization | 159.73 x 88.02 um core (1.81), 54.0% at the floorplan | floorplan stage, run 02 |
+| Outline | about 2:1, 54% starting utilization, die at most 15,148.6 um2 | 159.732 x 88.020 um core (1.81), 54.0% at the floorplan, die 15,148.6 um2, frozen as floorplan inputs | sign-off `goals`, floorplan check |
 | Static IR drop per rail | at most 2% | VDD 0.79%, VSS 1.19% (estimate) | sign-off `ir` |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off `routing` |
-| Size | about 50,000 cells planned | 20,371 placed cells at TAPS 12 | runs 01 and 04 |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS clean | sign-off `drc`, `lvs` |
+| Size | about 20,000 cells, at most 40,000 | 20,371 placed cells at TAPS 12 | sign-off `size`, runs 01 and 04 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers in each of 8 sampled draws, LVS clean | sign-off `drc`, `lvs`, run 08 |
 
 Power and static drop rest on the SRAMs' typical-only views and the
-specification's macro power, so they are estimates. The planned size of about
-50,000 cells was an estimate that the design does not reach at any tap count
-from 8 to 12. TAPS was set to 12, the nearest, and the specification records
-the measured size. No logic was added to reach the old figure.
+specification's macro power, so they are estimates. The first plan estimated
+about 50,000 cells, which the design does not reach at any tap count from 8
+to 12. TAPS was set to 12, the nearest, the planned size was corrected to the
+measured one, and no logic was added to reach the old figure.
 
 ## Status
 
-The RTL is frozen, with the outline that its first synthesis gave. From here
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen, and so are the outline, the region bounds and the macro
+origins, which are inputs of the floorplan. From here on an RTL change needs a
+reason from a report, a review or a failing test.
 
-The block is signed off: `make signoff` at commit df2c8ca rebuilt the
-layout, and the sign-off command ended in SIGNOFF PASS (29 checks passed, and
-frozen, antenna, rebuilt, levels and faults not applicable), with every own
-check passing (floorplan and chains, Vt shares, scan shift, and the four-state
-reset simulation on the RTL and the final netlist). The release bars
-(`signoff run --release`) passed at commit 241850e, on the same layout. Nothing
-stands in `signoff/pending`.
+The block is signed off: `make signoff` from a clean checkout of commit
+45ce724 rebuilt every stage, and the sign-off command ended in SIGNOFF PASS
+(29 checks passed, and frozen, antenna, rebuilt, levels and faults not
+applicable), with every own check passing (floorplan, frozen outline and
+chains, Vt shares, scan shift, and the four-state reset simulation on the RTL
+and the final netlist). The release bars (`signoff run --release`) passed on
+the same checkout. Nothing stands in `signoff/pending`.
 
 Known weaknesses and open points:
 
 - Power and the static drop rest on the SRAMs' typical-only views and the
   specification's macro power, so both are estimates.
-- The DRC deck runs on a sample of 36 of the die's 170 windows in each run.
+- Each DRC run judges 36 of the die's 170 windows. Eight draws on the release
+  layout had no judged marker, but their windows can overlap, so together they
+  still cover only a sample of the die.
+- Six mutants of the drawn sets 2, 3 and 4 survive. Each is a lost reset or a
+  load change that the minimum reset lengths hide, so no stimulus that the
+  specification allows can tell it from the design. The arguments are in run
+  08.
 - The core reset's minimum of 40 cycles covers a hazard between the two
   clocks that a simulation without delays cannot show. The bench applies the
   minimum, but it would pass with 4-cycle resets too.
@@ -67,6 +74,11 @@ Known weaknesses and open points:
 - An invalid descriptor produces no output, so the four channels must see the
   same valid descriptors for the downstream merge to stay paired (integration
   notes, section 6).
+- The specification does not say which bank the first valid segment after a
+  core reset uses, so the bench's count of record macro enables accepts
+  either.
+- In the test-mode run, the outputs are not judged while `test_mode` is high,
+  because the macros are disabled and their outputs are undefined.
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
 needed. The sign-off command holds the clock pins to 60 ps at TT, and the
@@ -74,6 +86,28 @@ worst is 41 ps.
 
 Flat timing across a hierarchy does not apply, because the block is hardened
 as one level.
+
+## Release 1.0
+
+Release 1.0 was signed off at commit 45ce724 in run 08
+(`runs/08-release.rst`). The commits after it add only the run record, the
+recorded figures and this README.
+The hand-off views are built from a clean checkout by the targets below.
+
+| View | Make target | Path |
+|---|---|---|
+| GDS | `make views` | `build/be/views/feldspar_fti.gds` |
+| LEF abstract | `make views` | `build/be/views/feldspar_fti.lef` |
+| Liberty, SS, TT and FF | `make views` | `build/be/views/feldspar_fti_{ss,tt,ff}.lib` |
+| Netlist | `make views` | `build/be/views/feldspar_fti.v` |
+| SPEF, SS, TT and FF | `make views` | `build/be/views/feldspar_fti_{ss,tt,ff}.spef` |
+| SDC, func mode | `make views` | `build/be/views/feldspar_fti_func.sdc` |
+| SDC, shift mode | `make views` | `build/be/views/feldspar_fti_shift.sdc` |
+| Vt report | `make check-vt-final` | `build/checks/vt_report.txt` |
+
+Signed off: every check of the sign-off command in both modes at SS, TT and
+FF, and the release bars. Estimated: power and static drop (typical-only SRAM
+views). Open: nothing in `signoff/pending`. The weaknesses above stand.
 
 ## Using the repository
 
@@ -88,7 +122,7 @@ holds their own options lives in `tools/`.
 | `make ci` | The test command and what CI runs: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run |
 | `make` | The whole flow from RTL to the hand-off views |
 | `make signoff` | The whole flow, the sign-off command on every check, and the project's own checks |
-| `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/be/views` |
+| `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode, in `build/be/views` |
 
 Stages rerun only when the content of their inputs changes. `build/` holds all
 results and is never committed.
