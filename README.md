@@ -27,7 +27,7 @@ release sign-off run (run 08 in `runs/`, commit 45ce724).
 | Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | sign-off `slack` |
 | Throughput | 512 cycles per 512-word segment | 512 | bench, `FIGURE segment_cycles` |
 | Latency, first word read to first output | constant, at most 11 cycles | 10, every pointer and phase | bench, `FIGURE latency_cycles` |
-| Arithmetic | bit-exact against the reference model | bit-exact, 10 runs, RTL and netlists | sign-off `bench`, `gatesim` |
+| Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | sign-off `bench`, `gatesim` |
 | Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | `checks/vt_report.py` |
 | Outline | about 2:1, 54% starting utilization, die at most 15,148.6 um2 | 159.732 x 88.020 um core (1.81), 54.0% at the floorplan, die 15,148.6 um2, frozen as floorplan inputs | sign-off `goals`, floorplan check |
 | Static IR drop per rail | at most 2% | VDD 0.79%, VSS 1.19% (estimate) | sign-off `ir` |
