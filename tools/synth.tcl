@@ -46,7 +46,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # ------------------------------------------------------------------------------
 # Every register of the source keeps its own cell and its own polarity, so
 # that register-by-register checks against the source pair them one to one.
-set_register_policy keep
+# An ECO also keeps every register of the frozen layout, listed one a line in
+# KEEP_REGISTERS, where the proof of an unneeded bit would otherwise drop it.
+if {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS) ne ""} {
+    set_register_policy -also $::env(KEEP_REGISTERS) keep
+} else {
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
