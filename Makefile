@@ -18,6 +18,19 @@ else
 unexport CLK_PERIOD
 endif
 
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+# ECO=1 builds functional ECO 1 on the release 1.0 layout, in a build folder of
+# its own. It applies to release 1.0 only.
+ECO ?=
+ifneq ($(ECO),)
+ifneq ($(GRADE),)
+$(error ECO $(ECO) applies to release 1.0 only, not to GRADE=$(GRADE))
+endif
+include eco/$(ECO)/eco.mk
+endif
+
 include tools/tools.mk
 include tools/backend_options.mk
 
@@ -73,12 +86,35 @@ $(RTL): $(RTL_DIR)/applied ;
 endif
 
 # ------------------------------------------------------------------------------
+# Bench of an ECO
+# ------------------------------------------------------------------------------
+# An ECO's bench and model are copies of tb/ and model/ with the ECO's patch
+# applied, so that the locked bench stays as it is.
+BENCH_DIR ?=
+BENCH      = $(if $(BENCH_DIR),$(BENCH_DIR)/applied)
+MODEL_DIR  = $(if $(BENCH_DIR),$(BENCH_DIR)/model,model)
+
+.PHONY: bench
+bench: $(BENCH)
+
+ifneq ($(BENCH_DIR),)
+$(BENCH_DIR)/patch.sha: FORCE
+	$(call stamp,tb/*.sv tb/models/* model/*.sv $(BENCH_PATCH),)
+
+$(BENCH_DIR)/applied: $(BENCH_DIR)/patch.sha
+	rm -rf $(BENCH_DIR)/tb $(BENCH_DIR)/model
+	cp -r tb model $(BENCH_DIR)/
+	if [ -s $(BENCH_PATCH) ]; then patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $(BENCH_PATCH); fi
+	@touch $@
+endif
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(FUNC_SDC))
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(KEEP_REGISTERS) FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KEEP_REGISTERS),$(SYNTHESIS_VERSION) $(FUNC_SDC))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -162,7 +198,7 @@ ci-flow: global_place equivalence
 CI_BUILD    ?= build/ci
 CI_STEPS    := ci-function ci-model ci-flow check-floorplan check-xprop-rtl ci-early
 SIGNOFF_CFG ?= signoff/feldspar_fti.toml
-MODEL_FILES  = $(RTL_DIR)/fti_pkg.sv model/fti_model_pkg.sv model/fti_model_check.sv
+MODEL_FILES  = $(RTL_DIR)/fti_pkg.sv $(MODEL_DIR)/fti_model_pkg.sv $(MODEL_DIR)/fti_model_check.sv
 
 .PHONY: ci ci-function ci-model ci-early signoff
 
@@ -182,10 +218,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: $(RTL)
+ci-function: $(RTL) $(BENCH)
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
-ci-model: $(RTL)
+ci-model: $(RTL) $(BENCH)
 	$(call simulate,fti_model_check,$(MODEL_FILES))
 
 ci-early: global_place
@@ -198,7 +234,7 @@ ci-early: global_place
 # the project's own checks. Both always run; either failing fails the target.
 SIGNOFF_OUT ?= build/signoff/feldspar_fti
 
-signoff: views $(RTL)
+signoff: views $(RTL) $(BENCH)
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
