@@ -22,6 +22,10 @@ ECO_DIR    := $(BE_BUILD)/eco
 VT_DIR     := $(BE_BUILD)/vt_recovery
 VIEWS_DIR  ?= $(BE_BUILD)/views
 
+# The final layout: Vt recovery's, or an ECO's stage
+FINAL_DB  ?= $(VT_DIR)/vt_recovery.odb
+FINAL_DEF ?= $(VT_DIR)/vt_recovery.def
+
 DESIGN := feldspar_fti
 
 BE_COMMON = $(FLOW_SCRIPTS)/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk tools/backend_options.mk
@@ -130,11 +134,11 @@ views: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).gds \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) picture
 
 # Netlist, abstract, parasitics and constraints
-$(VIEWS_DIR)/inputs.sha: $(VT_DIR)/vt_recovery.odb FORCE
-	$(call stamp,$(VT_DIR)/vt_recovery.odb $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/report_units.tcl,$(LAYOUT_VERSION))
+$(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(BE_COMMON) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/report_units.tcl,$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/inputs.sha
-	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/finish.tcl,finish,$(BE_ENV) INPUT=$(VT_DIR)/vt_recovery.odb)
+	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/finish.tcl,finish,$(BE_ENV) INPUT=$(FINAL_DB))
 	@cat $(VIEWS_DIR)/finish.summary
 
 # Liberty, one corner a session, from constraints without driving cells,
@@ -147,10 +151,10 @@ $(VIEWS_DIR)/views.sdc: $(FUNC_SDC)
 .PRECIOUS: $(VIEWS_DIR)/lib_%.sha
 
 $(VIEWS_DIR)/lib_%.sha: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/views.sdc FORCE
-	$(call stamp,$(VT_DIR)/vt_recovery.odb $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/$(DESIGN)_$*.spef $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/views.tcl,$(LAYOUT_VERSION) $*)
+	$(call stamp,$(FINAL_DB) $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/$(DESIGN)_$*.spef $(FLOW_SCRIPTS)/backend.tcl $(FLOW_SCRIPTS)/views.tcl,$(LAYOUT_VERSION) $*)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/lib_%.sha
-	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/views.tcl,views_$*,PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$(VT_DIR)/vt_recovery.odb VIEW_CORNER=$* SDC_VIEWS=$(VIEWS_DIR)/views.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef)
+	$(call layout,$(VIEWS_DIR),$(FLOW_SCRIPTS)/views.tcl,views_$*,PLATFORM_DIR=$(PLATFORM_DIR) INPUT=$(FINAL_DB) VIEW_CORNER=$* SDC_VIEWS=$(VIEWS_DIR)/views.sdc VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef)
 
 # GDS: the kit's cell layouts merged into the routed DEF; the SRAMs have no
 # layout in the kit and stay black boxes
@@ -159,13 +163,13 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(VIEWS_DIR)/gds.sha: $(VT_DIR)/vt_recovery.odb FORCE
-	$(call stamp,$(VT_DIR)/vt_recovery.def $(FLOW_SCRIPTS)/gds_merge.py,$(LEF_FILES) $(GDS_FILES))
+$(VIEWS_DIR)/gds.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DEF) $(FLOW_SCRIPTS)/gds_merge.py,$(LEF_FILES) $(GDS_FILES))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/gds.sha
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_merge.py \
 	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --def $(VT_DIR)/vt_recovery.def \
+	    --def $(FINAL_DEF) \
 	    --lef $(LEF_FILES) \
 	    --gds $(GDS_FILES) \
 	    --allow-empty '^fakeram' \
@@ -175,11 +179,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/gds.sha
 # Picture
 picture: $(VIEWS_DIR)/$(DESIGN).png
 
-$(VIEWS_DIR)/picture.sha: $(VT_DIR)/vt_recovery.odb FORCE
-	$(call stamp,$(VT_DIR)/vt_recovery.def $(FLOW_SCRIPTS)/picture.tcl,)
+$(VIEWS_DIR)/picture.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DEF) $(FLOW_SCRIPTS)/picture.tcl,)
 
 $(VIEWS_DIR)/$(DESIGN).png: $(VIEWS_DIR)/picture.sha
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(VT_DIR)/vt_recovery.def PICTURE_PNG=$@ \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ \
 	    $(OPENROAD) -exit $(FLOW_SCRIPTS)/picture.tcl > $(VIEWS_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "$@ was not written"; tail -5 $(VIEWS_DIR)/picture.log; exit 1; }

@@ -107,6 +107,51 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# Frozen release 1.0 layout
+# ------------------------------------------------------------------------------
+# The ECO is a stage on release 1.0's final layout, rebuilt from committed
+# files. The clock tree gains only the ECO's new flops, each on a leaf of the
+# tree or gate that its register takes in the patched RTL.
+[frozen]
+start  = "build/be/vt_recovery/vt_recovery.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # lane saturation decisions, output data gate
+    "u_output_stage.saturated_q*",
+    # segment flag, saturation count and core flag, free-running clk
+    "u_snapshot_core.segment_saturated*",
+    "u_snapshot_core.saturated_count*",
+    "u_snapshot_core.saturated_flag*",
+    # count and flag in the snapshot register, snapshot gate
+    "u_snapshot_core.snapshot[36]*", "u_snapshot_core.snapshot[37]*", "u_snapshot_core.snapshot[38]*",
+    "u_snapshot_core.snapshot[39]*", "u_snapshot_core.snapshot[40]*", "u_snapshot_core.snapshot[41]*",
+    "u_snapshot_core.snapshot[42]*", "u_snapshot_core.snapshot[43]*", "u_snapshot_core.snapshot[44]*",
+    "u_snapshot_core.snapshot[45]*", "u_snapshot_core.snapshot[46]*", "u_snapshot_core.snapshot[47]*",
+    "u_snapshot_core.snapshot[48]*", "u_snapshot_core.snapshot[49]*", "u_snapshot_core.snapshot[50]*",
+    "u_snapshot_core.snapshot[51]*", "u_snapshot_core.snapshot[52]*",
+    # shadow of the count, shadow gate
+    "u_snapshot_ring.saturated_count*",
+    # STATUS bit 4, control gate
+    "u_regfile.sticky[4]*",
+]
+reason = "the ECO's new flip-flops join the clock tree at the leaves of their registers' clocks, and no start cell is removed"
+
+# ------------------------------------------------------------------------------
+# ECO goals
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "cells_removed"
+max    = 50
+
+# ------------------------------------------------------------------------------
 # Outline, frozen at RTL freeze
 # ------------------------------------------------------------------------------
 # The outline never grows after the freeze: core 159.732 x 88.020 um inside a
