@@ -321,3 +321,74 @@ release 1.0 after its hand-off. The findings are listed below.
 
 The footprint check of DR-17 is made by ``checks/footprint_check.py`` and run
 by ``make check-footprint GRADE=1500`` and ``make signoff GRADE=1500``.
+
+4. Review of functional ECO 1
+=============================
+
+The plan of functional ECO 1 (Feldspar-FTI architecture, section 12) was
+reviewed in the same way before its design work (Feldspar-FTI plan review,
+DR-18 to DR-22). No target was eased. Every finding is rated serious, because
+each would have shown the host a wrong saturation status, failed a scan check
+of the frozen layout, or missed the ECO's own goals. The findings are listed
+below.
+
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by       |
++=======+======================================+==========+==================================+==================+
+| DR-18 | STATUS bit 4 was set from the        | Serious  | A core flag of its own is set at | saturation       |
+|       | segment flag in progress. A 16-word  |          | out_end from the segment flag    | (saturated       |
+|       | segment that saturates only in its   |          | and that group's decisions,      | sample in the    |
+|       | last group is counted at out_end,    |          | cleared at capture with a set    | last group only, |
+|       | but the flag clears there, so no     |          | winning, and cleared by the core | core reset in    |
+|       | capture sees it and the bit stays 0. |          | reset. It feeds bit 4 as the     | mid-segment,     |
+|       | A 512-word segment that saturates in |          | error flags do (specification,   | short segments   |
+|       | group 0 sets the bit at a capture    |          | section 17.2).                   | between          |
+|       | before out_end, and a core reset     |          |                                  | captures)        |
+|       | before out_end leaves it set for a   |          |                                  |                  |
+|       | segment never output.                |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-19 | The plan put the new flip-flops on   | Serious  | Every new flip-flop takes the    | Sign-off         |
+|       | the existing clock net of their      |          | clock and the clock gate of its  | equivalence      |
+|       | unit. The output data gate gives no  |          | register in the patched RTL, and | (clocks and      |
+|       | edge after an out_end that no group  |          | a gate whose enable changes is   | gates as         |
+|       | follows, so a segment followed by a  |          | part of the change               | enables) and     |
+|       | gap would not be counted. On the     |          | (specification, section 17.4).   | crossings on the |
+|       | ungated ring clock the shadow bits   |          |                                  | ECO's database   |
+|       | would load in every ring cycle while |          |                                  | (run 15), and    |
+|       | the core captures, and mix two       |          |                                  | saturation (a    |
+|       | captures. The sticky bit behind the  |          |                                  | segment followed |
+|       | control gate sets only if the gate's |          |                                  | by a gap)        |
+|       | enable gains the new term.           |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-20 | The plan stitched each new flip-flop | Serious  | The new clk flip-flops are dealt | Scan shift       |
+|       | into its nearest chain. About 40 new |          | across chains 0 to 7 within one  | simulation and   |
+|       | clk flip-flops lie in two clusters,  |          | flop, each at the nearest point  | floorplan check  |
+|       | so one or two of chains 0 to 7,      |          | of its chain. The new ring       | on the ECO's     |
+|       | which release 1.0 balanced within    |          | flip-flops join chain 8, and     | database (run    |
+|       | one flop, grow by 20 to 40 flops,    |          | shift-mode hold is repaired on   | 15)              |
+|       | and the scan shift check and the     |          | the new links.                   |                  |
+|       | floorplan check reject the spread.   |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-21 | The plan gave the saturation count   | Serious  | Address 0x05 returns SEG_COUNT   | saturation, its  |
+|       | an address of its own. Each ring     |          | of the same shadow copy in bits  | pair check with  |
+|       | frame reads one register, and the    |          | 31:16 beside SAT_COUNT in bits   | reads across     |
+|       | shadow is copied about every six     |          | 15:0 (interface, section 5).     | copies           |
+|       | ring cycles. With back-to-back       |          |                                  |                  |
+|       | saturating short segments, a read of |          |                                  |                  |
+|       | SEG_COUNT and then of SAT_COUNT      |          |                                  |                  |
+|       | across a copy gives more saturated   |          |                                  |                  |
+|       | segments than segments.              |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-22 | About 55 flip-flops, a 16-bit        | Serious  | One new term ahead of each       | The frozen       |
+|       | incrementer, four overflow cones     |          | changed point instead of a copy  | comparison and   |
+|       | and, with the whole synthesized      |          | of its cone. The goals are at    | the ECO's goals  |
+|       | cones copied, a rebuilt read         |          | most 500 cells added and 50      | in its sign-off  |
+|       | multiplexer of 16 bits or more come  |          | removed, with no start cell      | run (run 15)     |
+|       | to 320 to 350 cells before hold      |          | moved (specification, sections   |                  |
+|       | buffers. That is over the goal of    |          | 17.5 and 17.7).                  |                  |
+|       | 300 cells, with about a hundred      |          |                                  |                  |
+|       | removed cells to list as exceptions. |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+
+The scan shift simulation and the floorplan check named for DR-20 are those of
+section 1, run on the ECO's final database.

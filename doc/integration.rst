@@ -17,8 +17,9 @@ controller and the averaging and decimation block. The ports, registers and
 ring are specified in the Feldspar-FTI interface, and the design, timing and
 floorplan in the Feldspar-FTI specification. Every figure of the delivered
 views (size, timing, power, Vt shares) is taken from the runs record, which
-names the run that produced it. Sections 1 to 8 describe release 1.0, and
-section 9 what differs in the 1.5 GHz grade.
+names the run that produced it. Sections 1 to 8 describe release 1.0,
+section 9 what differs in the 1.5 GHz grade, and section 10 what functional
+ECO 1 changes in release 1.2.
 
 2. Pins and placement
 =====================
@@ -222,3 +223,65 @@ Paths      ``units.txt``,                  Worst setup path of every unit, in on
 
 The four channel outputs merge sample-aligned (section 6), so the four
 instances of one ASIC must all be of one grade.
+
+10. Functional ECO 1 (release 1.2)
+==================================
+
+Release 1.2 carries functional ECO 1 (Feldspar-FTI specification, section
+17), which adds a count of saturated segments to the 941 ps part. The ECO is
+made on release 1.0's signed-off layout and is a drop-in for release 1.0 in
+each of the four places. Its die, every signal pin and the pin order, its
+layers and its supply pins on M9 are those of release 1.0, and the top's
+floorplan, pin routes and power connection stay as they are. The footprint
+check of section 9 compares the ECO's LEF abstract with release 1.0's in the
+same way. The clocks, port budgets, latency, minimum resets, power-up
+sequence, coefficient loading, output alignment and test modes are those of
+sections 3 to 7.
+
+The ECO applies to the 941 ps part only. The 1.5 GHz grade is unchanged in
+release 1.2, so it has neither ``SAT_COUNT`` nor ``STATUS`` bit 4, and its
+``ID`` reads 0x4654_010C. Make stops when ``ECO=1`` and ``GRADE=1500`` are
+given together.
+
+The host sees the register changes below, which the Feldspar-FTI interface
+specifies in sections 3 and 5.
+
+=====================  ===========================  ===========================
+Item                   Release 1.0                  Release 1.2
+=====================  ===========================  ===========================
+``ID``                 0x4654_010C                  0x4654_020C
+``SAT_COUNT``, 0x05    Unmapped, reads 0            Saturated segments in bits
+                                                    15:0, ``SEG_COUNT`` of the
+                                                    same copy in bits 31:16
+``STATUS`` bit 4       Reads 0, ignores writes      Saturated, sticky, write 1
+                                                    to clear
+=====================  ===========================  ===========================
+
+The firmware tells release 1.2 from release 1.0 by the version in ``ID``. It
+should take both counts of a ratio from one read of ``SAT_COUNT``, because
+reads of ``SEG_COUNT`` and ``SAT_COUNT`` in two frames can return two
+captures.
+
+Every view is regenerated from the ECO's final layout, including those whose
+content the ECO does not change, and the top must take the whole set from
+``build/eco1/be/views`` and mix none of it with release 1.0's. The files have
+the names and content of section 8. The Liberty views give the timing and
+the clock insertion delays as they are after the change, and the netlist
+holds the new scan flops. The nine chains keep their ports but grow by the new
+flip-flops, so the top generates its scan patterns again from this netlist,
+and takes each chain's length, and with it whether a bit leaves the chain
+inverted, from the runs record (run 15). The targets that build and check
+the ECO are listed below.
+
+=====================  ===========================  ===========================
+Item                   Release 1.0                  Release 1.2
+=====================  ===========================  ===========================
+Views                  ``make views``, in           ``make views ECO=1``, in
+                       ``build/be/views``           ``build/eco1/be/views``
+Vt report              ``make check-vt-final``, in  ``make check-vt-final
+                       ``build/checks``             ECO=1``, in
+                                                    ``build/eco1/checks``
+Footprint check                                     ``make check-footprint
+                                                    ECO=1``
+Sign-off               ``make signoff``             ``make signoff ECO=1``
+=====================  ===========================  ===========================

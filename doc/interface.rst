@@ -233,6 +233,25 @@ read as zero and ignore writes.
 |         |             |        |          | the last accepted command                    |
 +---------+-------------+--------+----------+----------------------------------------------+
 
+Functional ECO 1 (Feldspar-FTI specification, section 17), released in
+release 1.2 for the 941 ps part, changes the registers below. The ports, their
+timing and every other register are those of release 1.0, and the 1.5 GHz
+grade is unchanged.
+
++---------+-------------+--------+----------+----------------------------------------------+
+| Addr    | Name        | Access | Reset    | Fields with ECO 1                            |
++=========+=============+========+==========+==============================================+
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x02,   |
+|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_020C            |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x02    | STATUS      | mixed  | 0        | Adds the saturated bit 4, below              |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x05    | SAT_COUNT   | RO     | 0        | Bits 15:0 count the segments output with at  |
+|         |             |        |          | least one saturated sample, at ``out_end``,  |
+|         |             |        |          | and wrap. Bits 31:16 return ``SEG_COUNT``    |
+|         |             |        |          | from the same shadow copy (section 5)        |
++---------+-------------+--------+----------+----------------------------------------------+
+
 The fields of ``STATUS`` are given below. A sticky bit is cleared by writing 1
 to it, and a set in the same ring cycle as the clear wins.
 
@@ -256,6 +275,18 @@ to it, and a set in the same ring cycle as the clear wins.
 | 9    | Idle, from the snapshot                        | Read only, reads 0 after a |
 |      |                                                | ring reset until the first |
 |      |                                                | snapshot                   |
++------+------------------------------------------------+----------------------------+
+
+ECO 1 adds bit 4 of ``STATUS``, listed below, and bits 7:5 still read as
+zero. Bit 4 is sticky under the rule above, so writing 1 clears it and a
+set in the ring cycle of the clearing write wins. Its set comes from a
+snapshot copy (section 5).
+
++------+------------------------------------------------+----------------------------+
+| Bit  | Meaning                                        | Access                     |
++======+================================================+============================+
+| 4    | Saturated, a segment with at least one         | Sticky, write 1 to clear   |
+|      | saturated sample has been output               |                            |
 +------+------------------------------------------------+----------------------------+
 
 A staged or read phase word occupies ``COEF_DATA0`` to ``COEF_DATA7``, in which
@@ -314,6 +345,32 @@ itself stays set for the next capture.
 The core is idle when the writer holds no segment, neither bank holds a record
 that is full or being read, and no valid group is in the interpolator or the
 output stage. The queue may still hold descriptors.
+
+With ECO 1 the core also captures its saturation count and its saturation
+flag, in the same core cycle as the other fields. A sample is saturated when
+its rounded value lies outside -2048 to 2047 and is clamped (Feldspar-FTI
+specification, section 17.1), and a segment is saturated when at least one
+sample of its groups is. The count takes a saturated segment at its
+``out_end``, at the same core edge as the segment count, so every capture
+holds both counts over the same segments. The ring copies the saturation
+count into the shadow that bits 15:0 of ``SAT_COUNT`` return, beside the
+segment count that bits 31:16 return, and one read of ``SAT_COUNT`` therefore
+gives a pair from one capture. Both counts wrap at 16 bits. Until the
+segment count first wraps after a core reset, bits 15:0 of ``SAT_COUNT``
+never exceed bits 31:16, and the number of segments without a saturated
+sample is the difference of the two halves modulo 2^16.
+
+The core sets its saturation flag at the ``out_end`` of a saturated segment
+and clears it when it is captured, and a set in the capture cycle stays for
+the next capture. The ring ORs the captured flag into ``STATUS`` bit 4, so
+the copy that first shows a saturated segment in ``SAT_COUNT`` also sets the
+bit. A segment in progress sets nothing until its ``out_end``.
+
+A core reset clears the saturation count and flag with the other core
+counts. A segment cut by the reset is neither counted nor flagged, and a
+saturated segment output after the last capture does not reach bit 4. A ring
+reset clears the shadow of the saturation count and ``STATUS`` bit 4, and
+leaves the core's count and flag as they are.
 
 6. Resets at the ports
 ======================
@@ -461,4 +518,40 @@ below, or the order is stated to be free.
 |                                | which is output as usual. ``SEG_COUNT``,         |
 |                                | ``ERR_COUNT`` and ``STATUS.idle`` read 0 until   |
 |                                | the next snapshot, then the core's values        |
++--------------------------------+--------------------------------------------------+
+
+With ECO 1 the cases below are added. The rows above on sticky bits, on
+core error flags and on a counter read while it counts apply to ``STATUS``
+bit 4, to the core's saturation flag and to ``SAT_COUNT`` as well.
+
++--------------------------------+--------------------------------------------------+
+| Case                           | Outcome                                          |
++================================+==================================================+
+| ``out_end`` of a saturated     | Both halves of ``SAT_COUNT`` take the segment in |
+| segment in the capture cycle   | the same capture, this one or the next, and the  |
+|                                | order is free. The copy of that capture sets     |
+|                                | ``STATUS`` bit 4                                 |
++--------------------------------+--------------------------------------------------+
+| Reads of ``SEG_COUNT`` and     | The two reads can return two captures, and bits  |
+| ``SAT_COUNT`` in two frames    | 15:0 of ``SAT_COUNT`` can then exceed the        |
+| across a shadow copy           | ``SEG_COUNT`` read before them. The two halves   |
+|                                | of one ``SAT_COUNT`` read come from one capture  |
++--------------------------------+--------------------------------------------------+
+| Core reset in mid-segment      | The segment is neither counted nor flagged, even |
+| after a saturated group        | if the saturated group was shown on the ports.   |
+|                                | ``SAT_COUNT`` reads 0 after the next snapshot    |
++--------------------------------+--------------------------------------------------+
+| Core reset after the           | The core's flag is cleared before any capture    |
+| ``out_end`` of a saturated     | takes it, and ``STATUS`` bit 4 is not set for    |
+| segment and before the next    | that segment                                     |
+| capture                        |                                                  |
++--------------------------------+--------------------------------------------------+
+| Ring reset alone after a       | ``STATUS`` bit 4 and ``SAT_COUNT`` read 0 until  |
+| saturated segment              | the first copy after the release, which returns  |
+|                                | the core's count, since the ring reset does not  |
+|                                | clear it. Whether that copy sets bit 4 for a     |
+|                                | segment whose ``out_end`` came before the ring   |
+|                                | reset ended is free, because the flag may have   |
+|                                | been captured and not copied. Every saturated    |
+|                                | segment that ends later sets it                  |
 +--------------------------------+--------------------------------------------------+

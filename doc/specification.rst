@@ -18,9 +18,11 @@ from its coarse trigger pointer, and shifted by its fractional trigger phase in
 a four-lane polyphase FIR, so that the records of all segments overlay exactly.
 Four 8-bit samples enter and four 12-bit samples leave in every cycle of the
 941 ps core clock (4.25 GS/s). A second speed grade with the same footprint
-runs the core at 666 ps (6.0 GS/s) and is specified in section 16. A register
-ring on its own 100 MHz clock carries control, status and the coefficient
-table. The ports and registers are specified in the Feldspar-FTI interface.
+runs the core at 666 ps (6.0 GS/s) and is specified in section 16. Release 1.2
+carries functional ECO 1, which adds a count of saturated segments to the
+941 ps part on its signed-off layout (section 17). A register ring on its own
+100 MHz clock carries control, status and the coefficient table. The ports and
+registers are specified in the Feldspar-FTI interface.
 
 The units are listed below in the order of the data flow, west to east.
 
@@ -1210,3 +1212,243 @@ With the macro power of section 16.2 and the logic power scaled with the
 clock, the static drop is expected at about 1.15% on VDD and 1.7 to 1.8% on
 VSS, against the limit of 2%. These figures are estimates, because the SRAM
 macros have only typical views. The measured drop is in the runs record.
+
+17. Functional ECO 1
+====================
+
+17.1 Function
+-------------
+
+The interpolator saturates every sample whose rounded value q lies outside
+-2048 to 2047 (section 4). The sinc overshoot of a phase causes this on
+full-scale edges, and release 1.0 gives the host no sign of it. Functional
+ECO 1 counts the segments output with at least one saturated sample, flags
+them in a sticky status bit, and raises the version in ``ID`` to 0x02, so that
+the instrument's firmware can tell the user that an acquisition clipped. A
+sample whose rounded value is exactly 2047 or -2048 is not saturated.
+
+The ECO is made on the signed-off routed database of release 1.0, because its
+layout is frozen, and it is released as release 1.2. Release 1.0 and the
+1.5 GHz grade are unchanged beside it, and the ECO applies to the 941 ps part
+only. Its RTL is release 1.0's with the ECO's patch applied to a copy, which
+make builds with ``ECO=1`` in a build folder of its own. Release 1.0's RTL
+and bench are not changed, and its scripts change only where a setting becomes
+a variable whose default is release 1.0's value, so release 1.0 and the grade
+still rebuild to the final DEFs of their release runs.
+
+Sections 1 to 15 hold for the ECO except where this section states otherwise.
+The ports, the pins, the latency, the throughput and ``out_data`` are
+unchanged bit for bit. The registers as the host sees them are given in the
+Feldspar-FTI interface, sections 3 and 5.
+
+17.2 Saturation count
+---------------------
+
+Each lane decides saturation with the two overflow terms, positive and
+negative, that already select its clamped result. The decision leaves the lane
+beside the result and is registered with it in the output stage, behind the
+output data clock gate, so it belongs to the group on ``out_data`` in every
+cycle. The four registered decisions are ORed and qualified by ``out_valid``,
+which gives the group's saturation d(n) in cycle n. It is 0 in every cycle
+without a valid group.
+
+Three registers on the free-running ``clk`` turn the groups into a count. The
+segment flag F collects the groups of the segment on the ports, the count C
+counts the saturated segments, and the core flag K holds a saturated segment
+output since the last capture. With S(n) = ``out_end`` AND (F(n) OR d(n)),
+the registers in cycle n+1 follow from cycle n as listed below. A core reset
+clears all three and takes precedence over every row.
+
+========  =================================================================
+Register  Value in cycle n+1
+========  =================================================================
+F         0 when ``out_end`` is high in cycle n, d(n) when ``out_start``
+          is high, and F(n) OR d(n) otherwise
+C         C(n) + S(n), wrapping at 16 bits
+K         S(n) OR K(n), with K(n) taken as 0 when cycle n is a capture
+          cycle
+========  =================================================================
+
+A segment is thus counted at the edge that ends its ``out_end`` cycle, the
+same edge at which the segment count behind ``SEG_COUNT`` takes it, whether
+or not a group follows. A set of K in a capture cycle wins over the clear and
+reaches the next capture. Loading F from the group at ``out_start`` keeps a
+segment from taking over the flag of the segment before it.
+
+The example below follows a 16-word segment whose only saturated sample lies
+in group 0. ``out_start`` is high in cycle 100, snapshots are captured in
+cycles 105 and 170, no group follows the segment, and C is 7 before it.
+
+=====  ======================  ====  ====  ====  ====  ======================
+Cycle  Ports                   d     F     C     K     Capture
+=====  ======================  ====  ====  ====  ====  ======================
+100    ``out_start``, group 0  1     0     7     0
+101    group 1                 0     1     7     0
+105    group 5                 0     1     7     0     C = 7, K = 0
+115    ``out_end``, group 15   0     1     7     0
+116    no group                0     0     8     1
+170    no group                0     0     8     1     C = 8, K = 1
+171    no group                0     0     8     0
+=====  ======================  ====  ====  ====  ====  ======================
+
+The capture in cycle 105 sees neither the count nor the flag, because the
+segment has not ended. With the saturated sample in group 15 alone, d would be
+1 in cycle 115 with F at 0 throughout, and C and K would change in cycle 116
+as shown.
+
+17.3 Snapshot and resets
+------------------------
+
+The snapshot register grows from 36 to 53 bits, all captured in one core cycle
+as before. Its fields are listed below, bits 35:0 being those of release 1.0.
+
+=======  ===================================================================
+Bits     Content
+=======  ===================================================================
+15:0     Segment count
+31:16    Error count
+34:32    Error flags (length, pointer, reserved)
+35       Idle
+51:36    Saturation count C
+52       Core saturation flag K
+=======  ===================================================================
+
+At each copy the ring loads bits 51:36 into a 16-bit shadow beside the shadows
+of the other counts and ORs bit 52 into the sticky ``STATUS`` bit 4, as it ORs
+the error flags into bits 2:0. ``SAT_COUNT`` returns the saturation count
+shadow together with the segment count shadow of the same copy. The new bits
+pass the snapshot crossing of section 7.3 with the same scheme and the same
+bound of one core period, so the ECO adds no crossing and no timing exception.
+
+A core reset clears F, C and K, so a segment cut by the reset is neither
+counted nor flagged. A saturated segment that ended after the last capture
+then sets no ``STATUS`` bit 4, as with the core error flags. The snapshot register keeps its value through the reset, as in
+section 8. A ring reset clears the saturation count shadow and ``STATUS``
+bit 4 and leaves F, C and K as they are.
+
+17.4 New registers
+------------------
+
+Every new flip-flop takes the clock and the clock gate of its register in the
+patched RTL. A flip-flop on the plain clock net of its unit would fail in
+three places. The count and the flags must run on the free-running ``clk``,
+because the output data gate gives no edge after an ``out_end`` that no group
+follows. The shadow bits must stay behind the shadow gate, which loads them
+once per copy, to avoid mixing two captures. The sticky bit sets only because
+the control gate's enable gains the new set term, so that gate is part of the
+change. The new registers are listed below.
+
++----------------------------------------+------+----------+----------------------+---------+--------+
+| Register                               | Bits | Clock    | Clock gate           | Reset   | Chains |
++========================================+======+==========+======================+=========+========+
+| ``u_output_stage.saturated_q``,        | 4    | clk      | Output data gate     | None,   | 0 to 7 |
+| the lanes' decisions                   |      |          |                      | gate    |        |
+|                                        |      |          |                      | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.segment_saturated``, | 1    | clk      | None                 | Core    | 0 to 7 |
+| segment flag F                         |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.saturated_count``,   | 16   | clk      | None                 | Core    | 0 to 7 |
+| count C                                |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.saturated_flag``,    | 1    | clk      | None                 | Core    | 0 to 7 |
+| core flag K                            |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.snapshot[52:36]``    | 17   | clk      | Snapshot gate        | None    | 0 to 7 |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_ring.saturated_count``,   | 16   | ring_clk | Shadow gate          | Ring,   | 8      |
+| the shadow of C                        |      |          |                      | gate    |        |
+|                                        |      |          |                      | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_regfile.sticky[4]``, ``STATUS``    | 1    | ring_clk | Control gate, whose  | Ring,   | 8      |
+| bit 4                                  |      |          | enable gains the     | gate    |        |
+|                                        |      |          | saturation set       | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+
+The 39 new ``clk`` flip-flops are dealt across chains 0 to 7 so that the
+lengths of these chains still differ by one at most, and each is inserted at
+the point of its chain nearest to it. The 17 new ``ring_clk`` flip-flops join
+chain 8. The chain lengths are in the runs record (run 15).
+
+17.5 Netlist change
+-------------------
+
+The netlist change is kept as small as the function allows. It is made on
+release 1.0's final netlist in the steps below.
+
+1. The patched RTL is synthesized with release 1.0's settings and keeps every
+   register of release 1.0's synthesis under its own name. The registers that
+   this synthesis adds are those of section 17.4.
+2. Each new register is added with the logic cone that feeds it in the patched
+   synthesis. The cone is traced back to register outputs, clock gates,
+   macros, ports and constants, and each register, gate, macro and port at
+   its boundary is found by name in release 1.0's final netlist. A new flip-flop is the scan twin, of the same Vt, of
+   its synthesized flip-flop.
+3. At each changed point of release 1.0, one new term is placed ahead of the
+   existing pin instead of a copy of the whole cone. The term is built from
+   register outputs, ports and the pin's old net. The changed points are the
+   read data of the ring node's frame register, where address 0x05,
+   ``STATUS`` bit 4 and the ``ID`` version change, and the enable of the
+   control clock gate. Cells left without a load are removed.
+4. The ECO netlist is proved equal to the patched synthesis and to the
+   patched RTL by the equivalence checker.
+
+New cells and nets carry the prefix ``eco1_``, and the new registers keep
+their names from the patched synthesis.
+
+17.6 Layout
+-----------
+
+A scripted stage applies the change to release 1.0's final database, which
+make rebuilds from committed files to the final DEF of run 08, so the ECO
+rebuilds from a clean checkout. It never starts from a fresh layout. The
+stage takes the steps below in order.
+
+1. Every start cell is locked in place.
+2. New cells are placed next to the pins that they connect to, and only the
+   new cells are legalized.
+3. The clock pin of each new flip-flop joins the nearest leaf of its clock
+   net, below its clock gate for a gated register.
+4. The new flip-flops are stitched into the scan chains as section 17.4
+   states, and shift-mode hold is repaired on the new links.
+5. The nets whose pins changed lose their old wires and are routed again. No
+   other net is rerouted.
+6. Timing repair works only on the new cells and the nets that they load, and
+   a new cell is swapped to RVT where its slack allows.
+7. Filler cells are inserted and the GDS is written.
+
+17.7 Targets
+------------
+
+The ECO has its own sign-off configuration. It includes release 1.0's locked
+limits unchanged, among them the 941 ps core clock with its OCV and
+uncertainties, the modes, the port budgets, the Vt mix, the static drop, the
+layers, the outline and the cell count. It adds the comparison and the goals
+below.
+
+======================  ======================================================
+Item                    Target
+======================  ======================================================
+Frozen comparison       Ports, pins, pin order, outline, placement and clock
+                        tree equal to those of release 1.0's final DEF. Each
+                        removed cell and each added flip-flop is named as an
+                        exception with its reason
+Start cells moved       None
+Cells added             At most 500
+Cells removed           At most 50
+======================  ======================================================
+
+The goals leave room for the copied cones, one term at each changed point,
+and the hold buffers of the new scan links. Copying whole cones would instead
+rebuild the register read multiplexer for 16 bits or more. The runs record
+gives the cells added, removed, resized and moved, the nets rerouted, the
+setup and hold slack at SS and FF before and after the ECO, the Vt shares,
+the chain lengths and the worst path through the new logic (run 15).
+
+The ECO's testbench is the locked testbench with the ECO's patch applied to a
+copy, as for its RTL. The patch adds the saturation run
+(``+test=saturation``), which the reference model's own count per segment
+drives, and changes only the expectations that the ECO changes (``SAT_COUNT``,
+``STATUS`` bit 4 and the ``ID`` version). It removes or widens no existing
+check. Release 1.0 and the grade keep the locked testbench and its
+expectations.
