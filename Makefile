@@ -188,8 +188,11 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 # ------------------------------------------------------------------------------
 # Through global placement and scan stitching. The stages fail on a constraint
 # that matches nothing, an unconstrained endpoint, an illegal macro and an
-# unconnected supply pin; the netlist must then prove equal to the RTL.
-ci-flow: global_place equivalence
+# unconnected supply pin; the netlist must then prove equal to the RTL. An ECO
+# names its own steps in CI_FLOW.
+CI_FLOW ?= global_place equivalence
+
+ci-flow: $(CI_FLOW)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -202,17 +205,22 @@ MODEL_FILES  = $(RTL_DIR)/fti_pkg.sv $(MODEL_DIR)/fti_model_pkg.sv $(MODEL_DIR)/
 
 .PHONY: ci ci-function ci-model ci-early signoff
 
-# The steps run for release 1.0 and then for each grade in CI_GRADES.
+# The steps run for release 1.0, then for each grade in CI_GRADES and each ECO
+# in CI_ECOS.
 CI_GRADES ?= 1500
+CI_ECOS   ?= 1
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix $(grade):,$(CI_STEPS))); do \
+	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix grade$(grade):,$(CI_STEPS))) \
+	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))); do \
 	  case $$step in \
-	    *:*) grade=$${step%%:*}; target=$${step#*:} ;; \
-	    *)   grade=; target=$$step ;; \
+	    grade*:*) prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
+	    eco*:*)   prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \
+	    *)        settings= ;; \
 	  esac; \
-	  if $(MAKE) --no-print-directory GRADE=$$grade $$target; then passed=$$((passed + 1)); \
+	  target=$${step#*:}; \
+	  if $(MAKE) --no-print-directory $$settings $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -224,8 +232,10 @@ ci-function: $(RTL) $(BENCH)
 ci-model: $(RTL) $(BENCH)
 	$(call simulate,fti_model_check,$(MODEL_FILES))
 
-ci-early: global_place
-	signoff run $(SIGNOFF_CFG) --early $(GLOBAL_DIR)/global_place.def --out $(CI_BUILD)/early
+CI_EARLY_DB ?= $(GLOBAL_DIR)/global_place.odb
+
+ci-early: $(CI_EARLY_DB)
+	signoff run $(SIGNOFF_CFG) --early $(CI_EARLY_DB:.odb=.def) --out $(CI_BUILD)/early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -262,3 +272,10 @@ include checks/checks.mk
 # Back end: clock trees, routing, ECO and hand-off views
 # ------------------------------------------------------------------------------
 include flow/backend.mk
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+ifneq ($(ECO),)
+include eco/$(ECO)/rules.mk
+endif

@@ -29,7 +29,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 check-floorplan check-clocks: THREADS := 4
 
 checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
-        check-xprop-rtl check-xprop-netlist $(if $(GRADE),check-footprint)
+        check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO),check-footprint)
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -65,12 +65,12 @@ check-clocks: $(CHECK_FINAL_DB) $(CHECK_SDC) $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)
 	grep -E 'clock_report: FAIL|ERROR' $(CHECKS_BUILD)/clocks/clock_report.log; \
 	exit $$status
 
-# A grade is a drop-in for release 1.0: its abstract must equal that one in
-# size and in every pin's name, direction, use, layer and shape.
+# A grade or an ECO is a drop-in for release 1.0: its abstract must equal that
+# one in size and in every pin's name, direction, use, layer and shape.
 RELEASED_VIEWS ?= build/be/views
 
 check-footprint: $(CHECK_NETLIST)
-	$(MAKE) --no-print-directory GRADE= $(RELEASED_VIEWS)/feldspar_fti.v
+	$(MAKE) --no-print-directory GRADE= ECO= KEEP_REGISTERS= $(RELEASED_VIEWS)/feldspar_fti.v
 	python3 checks/footprint_check.py --released $(RELEASED_VIEWS)/feldspar_fti.lef \
 	    --grade $(<D)/feldspar_fti.lef
 

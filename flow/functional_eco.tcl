@@ -151,7 +151,11 @@ proc centre {inst} {
 }
 
 set placed_new {}
-for {set pass 0} {$pass < 20 && [dict size $placed_new] < [llength $new_insts]} {incr pass} {
+for {set pass 0} {$pass < 24 && [dict size $placed_new] < [llength $new_insts]} {incr pass} {
+    # The last passes take nets of any size for cells that only such nets reach
+    if {$pass >= 20} {
+        set many_pins 1000000
+    }
     foreach inst $new_insts {
         if {[dict exists $placed_new [$inst getName]]} continue
         set xs {}
@@ -184,34 +188,47 @@ for {set pass 0} {$pass < 20 && [dict size $placed_new] < [llength $new_insts]} 
         dict set placed_new [$inst getName] 1
     }
 }
-if {[dict size $placed_new] < [llength $new_insts]} {
-    error "functional_eco: [expr {[llength $new_insts] - [dict size $placed_new]}] new cells have no placed neighbour"
+set unplaced [lmap inst $new_insts {
+    if {[dict exists $placed_new [$inst getName]]} continue
+    $inst getName
+}]
+if {[llength $unplaced]} {
+    error "functional_eco: new cells without a placed neighbour: $unplaced"
 }
 
 # ------------------------------------------------------------------------------
 # Clock and scan enable leaves
 # ------------------------------------------------------------------------------
-# A leaf is a net of a tree that reaches flop pins. A tree is followed from
-# its root through buffers only, so a clock gate ends the tree of its input.
+# A leaf is a net of a tree that reaches start flop pins. A tree is followed
+# from its root through buffers only, so a clock gate ends the tree of its
+# input. The scan enable tree also holds inverter pairs, so only leaves of the
+# root's polarity count. The new flops hang on the root until they are moved.
+set new_flops {}
+foreach item $eco_scan {
+    dict set new_flops [lindex $item 0] 1
+}
+
 proc tree_leaves {root pin} {
+    global new_flops
     set leaves {}
-    set nets [list $root]
+    set nets [list [list $root 0]]
     set seen {}
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|HB)} [$master getName]]} {
+            if {[regexp {^(BUF|HB|INV)} [$master getName] -> kind]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend nets [$out getNet]
+                        lappend nets [list [$out getNet] [expr {$inverted ^ ($kind eq "INV")}]]
                     }
                 }
-            } elseif {[[$iterm getMTerm] getName] eq $pin && [string match SDFH* [$master getName]]} {
+            } elseif {!$inverted && [[$iterm getMTerm] getName] eq $pin && [string match SDFH* [$master getName]]
+                      && ![dict exists $new_flops [[$iterm getInst] getName]]} {
                 dict set leaves [$net getName] $net
             }
         }
@@ -233,7 +250,8 @@ proc net_distance {inst net} {
 }
 
 # Each leaf takes at most a few new sinks, so that its slew and the arrival
-# of its own flops barely change.
+# of its own flops barely change, unless every leaf of the tree is that full.
+# A gate that drives its flops without buffers is a tree of one leaf.
 set leaf_room 4
 
 proc connect_to_leaf {inst pin root_name} {
@@ -249,20 +267,20 @@ proc connect_to_leaf {inst pin root_name} {
     foreach leaf [dict get $leaves_of $root_name/$pin] {
         lappend ranked [list [net_distance $inst $leaf] $leaf]
     }
-    foreach item [lsort -real -index 0 $ranked] {
+    set ranked [lsort -real -index 0 $ranked]
+    set chosen [lindex $ranked 0 1]
+    foreach item $ranked {
         set leaf [lindex $item 1]
-        set name [$leaf getName]
-        if {![dict exists $leaf_load $name]} {
-            dict set leaf_load $name 0
+        if {![dict exists $leaf_load [$leaf getName]] || [dict get $leaf_load [$leaf getName]] < $leaf_room} {
+            set chosen $leaf
+            break
         }
-        if {[dict get $leaf_load $name] >= $leaf_room} continue
-        dict incr leaf_load $name
-        set iterm [$inst findITerm $pin]
-        $iterm disconnect
-        $iterm connect $leaf
-        return $name
     }
-    error "functional_eco: every leaf of $root_name is full"
+    dict incr leaf_load [$chosen getName]
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $chosen
+    return [$chosen getName]
 }
 
 set leaf_load  {}
@@ -434,23 +452,19 @@ close $scan_table
 # ------------------------------------------------------------------------------
 # Legalization of the new cells alone
 # ------------------------------------------------------------------------------
-# Every start cell is locked, so that only new and resized cells move.
+# Every start cell stays locked until the layout is saved, so that neither
+# legalization nor the repair's own placement of its buffers moves one.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $states_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+
 proc legalize {} {
-    global block states_before stage_dir
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $states_before $name]} continue
-        lassign [dict get $states_before $name] master
-        if {$master ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+    global stage_dir
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
     check_placement -verbose -report_file_name $stage_dir/eco1_placement.rpt
 }
 legalize
@@ -633,6 +647,9 @@ puts "functional_eco: $swapped new cells back to RVT"
 remove_fillers
 filler_placement $fillers
 global_connect
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 save_stage eco1
 drt::check_drc -output_file $stage_dir/eco1_check_drc.rpt
 set drc_count [llength [[$block findMarkerCategory DRC] getAllMarkers]]
@@ -656,6 +673,7 @@ foreach name [dict keys $changed] {
     lassign [$inst getLocation] nx ny
     if {$nx != $x || $ny != $y || [$inst getOrient] ne $orient} {
         incr moved
+        puts "functional_eco: start cell $name moved from $x $y $orient to $nx $ny [$inst getOrient]"
     }
 }
 set fill_pattern {^(FILLER|DECAP)}
@@ -684,6 +702,43 @@ set report $stage_dir/eco1_new_paths.rpt
 report_checks -path_delay max -scenes ss -through $new_pins -format full_clock_expanded > $report
 report_checks -path_delay min -scenes ff -through $new_pins -format full_clock_expanded >> $report
 report_checks -path_delay min -scenes shift_ff -through $new_pins -format full_clock_expanded >> $report
+
+# Clock arrival at the new sinks beside that at the start flops of the same
+# leaf: latest at SS, earliest over the corners
+proc arrival_range {pins} {
+    set late {}
+    set early {}
+    foreach pin $pins {
+        lappend late  [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+         [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]
+}
+
+set sinks [open $stage_dir/eco1_new_sinks.txt w]
+puts $sinks [format "%-44s %-26s %8s %8s %17s %17s" flop leaf late_ss early leaf_late_ss leaf_early]
+dict for {name leaf} $clock_leaf {
+    set own [get_pins [[find_inst $name] getName]/CLK]
+    set others {}
+    foreach iterm [[find_net $leaf] getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $new_names [$inst getName]] || [$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        lappend others [get_pins [$inst getName]/CLK]
+    }
+    lassign [arrival_range [list $own]] late - early
+    if {[llength $others]} {
+        lassign [arrival_range $others] late_low late_high early_low early_high
+        set leaf_late  [format "%7.1f-%-7.1f" $late_low $late_high]
+        set leaf_early [format "%7.1f-%-7.1f" $early_low $early_high]
+    } else {
+        set leaf_late  "none"
+        set leaf_early "none"
+    }
+    puts $sinks [format "%-44s %-26s %8.1f %8.1f %17s %17s" $name $leaf $late $early $leaf_late $leaf_early]
+}
+close $sinks
 
 set table [open $stage_dir/eco1_figures.txt w]
 puts $table [format "%-30s %10s %10s" figure before after]
