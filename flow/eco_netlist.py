@@ -282,11 +282,12 @@ class Netlist:
 
     def port_net(self, port):
         # An input port that feeds one buffer alone is taken at the buffer's
-        # output, where the rest of the logic reads it.
+        # output, where the rest of the logic reads it. The hold repair may
+        # have made that buffer a hold buffer.
         if self.ports.get(re.sub(r"\[\d+\]$", "", port)) != "input":
             fail(f"{self.path}: no input port {port}")
         loads = self.loads.get(port, [])
-        if len(loads) == 1 and self.cells[loads[0][0]].master.startswith("BUF"):
+        if len(loads) == 1 and self.cells[loads[0][0]].master.startswith(("BUF", "HB")):
             return self.pin_net(loads[0][0], "Y")
         return port
 
@@ -326,7 +327,7 @@ class Delta:
                 fail(f"{master} has no input {pin}")
         cell = self.cell(PREFIX + name, master, purpose)
         cell.pins.update(inputs)
-        cell.pins["Y"] = self.net(PREFIX + name)
+        cell.pins["Y"] = self.net(PREFIX + "net_" + name)
         return cell.pins["Y"]
 
     def move(self, name, pin, net):
@@ -349,7 +350,7 @@ class ConeCopy:
         self.net_map = {}
 
     def new_net(self, net):
-        return self.delta.net(PREFIX + re.sub(r"\\?\[(\d+)\\?\]", r"_\1", net))
+        return self.delta.net(PREFIX + "net_" + re.sub(r"\\?\[(\d+)\\?\]", r"_\1", net).lstrip("_"))
 
     def map(self, net):
         if net in self.net_map:
@@ -381,7 +382,7 @@ class ConeCopy:
         pin = TIE[master]
         name = PREFIX + ("tie_high" if value == "1'b1" else "tie_low")
         if name not in self.delta.cells:
-            self.delta.cell(name, master, "cone").pins[pin] = self.delta.net(name)
+            self.delta.cell(name, master, "cone").pins[pin] = self.delta.net(PREFIX + "net_" + name[len(PREFIX):])
         return self.delta.cells[name].pins[pin]
 
     def copy(self, name, pin, net):

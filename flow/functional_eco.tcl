@@ -142,59 +142,67 @@ puts "functional_eco: [llength $new_insts] cells added, $removed removed, [lleng
 # ------------------------------------------------------------------------------
 # Each new cell starts at the mean of the pins that it connects to, on nets
 # of a few pins only, so that clock, scan and reset trees don't pull it.
-# Cells that touch only new cells follow those, pass by pass.
-set many_pins 16
-
+# Cells that touch only new cells follow those, pass by pass, and the last
+# passes take nets of any size for cells that only such nets reach.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set placed_new {}
-for {set pass 0} {$pass < 24 && [dict size $placed_new] < [llength $new_insts]} {incr pass} {
-    # The last passes take nets of any size for cells that only such nets reach
-    if {$pass >= 20} {
-        set many_pins 1000000
+proc place_by_pins {insts fixed} {
+    set moving {}
+    foreach inst $insts {
+        dict set moving [$inst getName] 1
     }
-    foreach inst $new_insts {
-        if {[dict exists $placed_new [$inst getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
-            if {[llength [$net getITerms]] > $many_pins} continue
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer eq $inst} continue
-                if {[lsearch -exact $new_insts $peer] >= 0 && ![dict exists $placed_new [$peer getName]]} continue
-                lassign [centre $peer] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            foreach bterm [$net getBTerms] {
-                foreach pin [$bterm getBPins] {
-                    set box [$pin getBBox]
-                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set placed {}
+    set many_pins 16
+    for {set pass 0} {$pass < 24 && [dict size $placed] < [llength $insts]} {incr pass} {
+        if {$pass >= 20} {
+            set many_pins 1000000
+        }
+        foreach inst $insts {
+            if {[dict exists $placed [$inst getName]]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+                if {[llength [$net getITerms]] > $many_pins} continue
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst} continue
+                    if {[dict exists $moving [$peer getName]] && ![dict exists $placed [$peer getName]]} continue
+                    if {[dict exists $fixed [$peer getName]] && [[$other getMTerm] getName] in {CLK SE}} continue
+                    lassign [centre $peer] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                foreach bterm [$net getBTerms] {
+                    foreach pin [$bterm getBPins] {
+                        set box [$pin getBBox]
+                        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                    }
                 }
             }
+            if {![llength $xs]} continue
+            set x [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set placed [$inst getName] 1
         }
-        if {![llength $xs]} continue
-        set x [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        dict set placed_new [$inst getName] 1
+    }
+    set unplaced [lmap inst $insts {
+        if {[dict exists $placed [$inst getName]]} continue
+        $inst getName
+    }]
+    if {[llength $unplaced]} {
+        error "functional_eco: new cells without a placed neighbour: $unplaced"
     }
 }
-set unplaced [lmap inst $new_insts {
-    if {[dict exists $placed_new [$inst getName]]} continue
-    $inst getName
-}]
-if {[llength $unplaced]} {
-    error "functional_eco: new cells without a placed neighbour: $unplaced"
-}
+
+place_by_pins $new_insts {}
 
 # ------------------------------------------------------------------------------
 # Clock and scan enable leaves
@@ -290,6 +298,33 @@ foreach item $eco_clock {
     lassign $item name root
     dict set clock_leaf $name [connect_to_leaf [find_inst $name] CLK $root]
 }
+# A new flop then moves to the middle of its leaf's start flops, so that its
+# clock wire stays as short as theirs, and the new logic is placed again
+# around the flops.
+set flops {}
+dict for {name leaf} $clock_leaf {
+    set inst [find_inst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [[find_net $leaf] getITerms] {
+        set peer [$iterm getInst]
+        if {[$iterm isOutputSignal] || [dict exists $new_flops [$peer getName]]} continue
+        lassign [centre $peer] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs]} {
+        $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                          [expr {int([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    }
+    dict set flops $name 1
+}
+set logic [lmap inst $new_insts {
+    if {[dict exists $flops [$inst getName]]} continue
+    set inst
+}]
+place_by_pins $logic $flops
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach item $eco_scan {
     lassign $item name
@@ -557,8 +592,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage eco1_placed
 
+# Scan enable is a constant in both modes, so no slew on its tree is timed.
+# For the slew repair, shift mode lets it switch.
 global_route -start_incremental
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+set_mode func
 repair_design
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 foreach inst [$block getInsts] {
     if {![dict exists $states_before [$inst getName]]} {
