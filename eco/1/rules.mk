@@ -85,3 +85,14 @@ $(ECO1_DIR)/inputs.sha: $(RELEASE_DB) $(DELTA) FORCE
 $(FINAL_DB): $(ECO1_DIR)/inputs.sha
 	$(call layout,$(ECO1_DIR),$(FLOW_SCRIPTS)/functional_eco.tcl,eco1,$(BE_ENV) INPUT=$(RELEASE_DB) DELTA=$(DELTA) CHAINS=$(RELEASE_CHAINS) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=0 VT_SETUP_MARGIN=$(VT_SETUP_MARGIN))
 	@cat $(ECO1_DIR)/eco1_before.summary $(ECO1_DIR)/eco1.summary $(ECO1_DIR)/eco1_figures.txt
+
+# ------------------------------------------------------------------------------
+# Picture with the ECO's cells marked
+# ------------------------------------------------------------------------------
+MARKED_PICTURE := $(VIEWS_DIR)/feldspar_fti_eco1.png
+
+picture: $(MARKED_PICTURE)
+
+$(MARKED_PICTURE): $(FINAL_DB) flow/picture_marked.py
+	$(PYTHON_EXE) flow/picture_marked.py --def $(FINAL_DEF) --start $(RELEASE_DEF) \
+	    --lef $(KIT_LEFS) --out $@
