@@ -1404,17 +1404,24 @@ make rebuilds from committed files to the final DEF of run 08, so the ECO
 rebuilds from a clean checkout. It never starts from a fresh layout. The
 stage takes the steps below in order.
 
-1. Every start cell is locked in place.
-2. New cells are placed next to the pins that they connect to, and only the
-   new cells are legalized.
+1. Every start cell is locked in place until the database is saved, so that
+   neither legalization nor the placement of repair buffers moves one.
+2. New cells are placed next to the pins that they connect to.
 3. The clock pin of each new flip-flop joins the nearest leaf of its clock
-   net, below its clock gate for a gated register.
+   net, below its clock gate for a gated register, and the flip-flop moves
+   among the start flip-flops of that leaf, so that its clock wire and
+   arrival stay those of its neighbours. Its scan enable pin joins the
+   nearest leaf of the scan enable tree of the same polarity. The logic is
+   then placed again around the flip-flops, and only the new cells are
+   legalized.
 4. The new flip-flops are stitched into the scan chains as section 17.4
    states, and shift-mode hold is repaired on the new links.
 5. The nets whose pins changed lose their old wires and are routed again. No
    other net is rerouted.
-6. Timing repair works only on the new cells and the nets that they load, and
-   a new cell is swapped to RVT where its slack allows.
+6. Timing repair works only on the new cells and the nets that they load. The
+   scan enable tree is constant in both modes, so its slew is repaired with
+   scan enable free in shift mode. A new cell is swapped to RVT where the
+   checks keep their margins, 47 ps of setup as in release 1.0's Vt recovery.
 7. Filler cells are inserted and the GDS is written.
 
 17.7 Targets

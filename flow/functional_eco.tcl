@@ -587,10 +587,23 @@ proc clear_wires {} {
     return $cleared
 }
 
+# Gcell edges over capacity in the global route of the touched nets. The
+# router writes the report only when some edge is over, as in global route.
+proc overflow_edges {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+
 clear_wires
-global_route -end_incremental
+file delete $stage_dir/eco1_congestion_placed.rpt $stage_dir/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion_placed.rpt
 estimate_parasitics -global_routing
-report_stage eco1_placed
+report_stage eco1_placed [list overflow [overflow_edges $stage_dir/eco1_congestion_placed.rpt]]
 
 # Scan enable is a constant in both modes, so no slew on its tree is timed.
 # For the slew repair, shift mode lets it switch.
@@ -610,9 +623,13 @@ foreach inst [$block getInsts] {
 }
 legalize
 clear_wires
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion.rpt
 estimate_parasitics -global_routing
-report_stage eco1_repaired
+set overflow [overflow_edges $stage_dir/eco1_congestion.rpt]
+report_stage eco1_repaired [list overflow $overflow]
+if {$overflow} {
+    error "functional_eco: the global route of the touched nets ends with $overflow gcell edges over capacity"
+}
 
 foreach inst $held_insts {
     $inst setDoNotTouch 0

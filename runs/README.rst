@@ -36,6 +36,8 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
                 passed
 14     ffa653d  release 1.1, 941 ps  +61.5       0      +11.9     0         0          3,404
 14     ffa653d  release 1.1, 666 ps  +22.2       0      +12.3     0         0          3,460
+15     aeb8d8d  ECO 1, sign-off,     +61.5       0      +10.9     0         0          3,453
+                passed
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -60,6 +62,10 @@ Notes on the table:
   the final DEF of run 08, with the grade's item still open. Run 13 removed
   it with an RTL change and signed the grade off, and run 14 signed off both
   grades again from one clean checkout of the release.
+
+Run 15 is functional ECO 1 (``ECO=1``), a stage on release 1.0's final
+database of run 08. Its overflow column is that of the incremental global
+route of the touched nets.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -29,3 +29,18 @@ feldspar_fti_1500,setup_slack_ns,0.022187
 feldspar_fti_1500,synth_cells,18348
 feldspar_fti_1500,timed_endpoints,19057
 feldspar_fti_1500,wire_length_um,141850
+feldspar_fti_eco1,bench_latency_cycles,10
+feldspar_fti_eco1,bench_segment_cycles,512
+feldspar_fti_eco1,cell_area_um2,3452.5
+feldspar_fti_eco1,core_area_um2,14059.6
+feldspar_fti_eco1,die_area_um2,15148.6
+feldspar_fti_eco1,excepted_endpoints,1464
+feldspar_fti_eco1,exceptions,18
+feldspar_fti_eco1,hold_slack_ns,0.010901
+feldspar_fti_eco1,max_delays_ns,10.941
+feldspar_fti_eco1,period_ns,0.941
+feldspar_fti_eco1,power_mw,61.672
+feldspar_fti_eco1,setup_slack_ns,0.061515
+feldspar_fti_eco1,synth_cells,18165
+feldspar_fti_eco1,timed_endpoints,18865
+feldspar_fti_eco1,wire_length_um,147628

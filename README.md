@@ -10,7 +10,9 @@ of a 941 ps clock (4.25 GS/s). A register ring on its own 100 MHz clock carries
 control, status and the coefficient table. The block is hardened as the
 ASAP7 macro `feldspar_fti`, with six SRAM macros, and placed four times in the
 ASIC. A second speed grade runs the same footprint at 666 ps (6.0 GS/s) for a
-second instrument of the family.
+second instrument of the family. Release 1.2 adds functional ECO 1 to the
+941 ps part, a count of segments with saturated samples, made on release
+1.0's routed layout.
 
 ![Layout of feldspar_fti: coefficient macros, record macros and the interpolator, west to east](doc/layout.png)
 
@@ -19,26 +21,33 @@ The picture shows the placed cells and macros of the signed-off layout, drawn by
 
 ## Targets and results
 
-The table gives the specification's targets for both grades against the
-figures of their sign-off runs: release 1.0 (941 ps) from run 08 at commit
-45ce724, and the 1.5 GHz grade (666 ps) from run 13 at commit 6fdde30, both in
-`runs/`. Run 14 repeated both from a clean checkout of the release.
+The table gives the specification's targets for each design against the
+figures of its sign-off run: release 1.0 (941 ps) from run 08 at commit
+45ce724, the 1.5 GHz grade (666 ps) from run 13 at commit 6fdde30, and
+functional ECO 1 (941 ps, release 1.0's limits) from run 15 at commit aeb8d8d,
+all in `runs/`. Run 14 repeated the first two from a clean checkout of release
+1.1. ECO 1's targets are release 1.0's, and its own goals are the last four
+rows.
 
-| Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | Source |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | sign-off `slack` |
-| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | sign-off `slack` |
-| Throughput | 512 cycles per 512-word segment | 512 | 512 cycles per 512-word segment | 512, also on the final netlist | bench, `FIGURE segment_cycles` |
-| Latency, first word read to first output | constant, at most 11 cycles | 10 | constant, at most 11 cycles | 11 | bench, `FIGURE latency_cycles` |
-| Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | same | bit-exact, 11 runs, RTL and netlists | sign-off `bench`, `gatesim` |
-| Minimum core reset | 40 cycles | applied by the bench | at least 30 ns plus 4 cycles, 56 cycles | the bench applies 40, below the minimum | specification, sections 8 and 16.6 |
-| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | `checks/vt_report.py` |
-| Outline and footprint | die at most 15,148.6 um2, frozen | 159.732 x 88.020 um core, die 15,148.6 um2 | release 1.0's die, macros and pins | equal LEF abstract, all 239 pins | sign-off `goals`, floorplan and footprint checks |
-| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | sign-off `ir` |
-| Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | sign-off `routing` |
-| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | sign-off `size` |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | sign-off `drc`, `lvs` |
-| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | sign-off `power` |
+| Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Source |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | setup +61.5 ps | sign-off `slack` |
+| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | +10.9 ps (FF), +31.1 ps (SS) | sign-off `slack` |
+| Throughput | 512 cycles per 512-word segment | 512 | 512 cycles per 512-word segment | 512, also on the final netlist | 512, also on the final netlist | bench, `FIGURE segment_cycles` |
+| Latency, first word read to first output | constant, at most 11 cycles | 10 | constant, at most 11 cycles | 11 | 10 | bench, `FIGURE latency_cycles` |
+| Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | same | bit-exact, 11 runs, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | sign-off `bench`, `gatesim` |
+| Minimum core reset | 40 cycles | applied by the bench | at least 30 ns plus 4 cycles, 56 cycles | the bench applies 40, below the minimum | applied by the bench | specification, sections 8 and 16.6 |
+| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | SLVT 0.1%, LVT 1.1%, RVT 98.8% | `checks/vt_report.py` |
+| Outline and footprint | die at most 15,148.6 um2, frozen | 159.732 x 88.020 um core, die 15,148.6 um2 | release 1.0's die, macros and pins | equal LEF abstract, all 239 pins | equal LEF abstract, all 239 pins | sign-off `goals`, floorplan and footprint checks |
+| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | sign-off `ir` |
+| Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | sign-off `size` |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in the default draw, LVS clean | sign-off `drc`, `lvs` |
+| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | sign-off `power` |
+| ECO: release 1.0's ports, pins, pin order, outline, placement and clock tree | | | | | unchanged but the 56 new flops on the tree | sign-off `frozen` |
+| ECO: start cells moved | | | | | 0 of at most 0 | sign-off `goals` |
+| ECO: cells added | | | | | 374 of at most 500 | sign-off `goals` |
+| ECO: cells removed | | | | | 0 of at most 50 | sign-off `goals` |
 
 Power and static drop rest on the SRAMs' typical-only views and the
 specification's macro power, so they are estimates. The first plan estimated
@@ -66,6 +75,11 @@ the ring reset pin is low. A clean checkout of the release rebuilt both grades
 to the final DEFs of runs 08 and 13, and both passed sign-off and the release
 bars there (run 14). `make ci`, which covers both grades through their early
 sign-off runs, passed in a fresh clone with an empty HOME.
+
+Functional ECO 1 (release 1.2) is signed off: `make signoff ECO=1` ended in
+SIGNOFF PASS with every own check passing (run 15). Its stage started from
+release 1.0's final database, rebuilt to the DEF of run 08, and kept every
+start cell in place, with 374 cells added and none removed.
 
 Known weaknesses and open points:
 
@@ -105,6 +119,29 @@ Known weaknesses and open points:
 - In the test-mode run, the outputs are not judged while `test_mode` is high,
   because the macros are disabled and their outputs are undefined.
 
+Of ECO 1 in particular:
+
+- Ten new cells stay LVT, on the saturation counter's carry chain, the
+  new logic's worst path (+47.9 ps at SS in the stage's timing), because a
+  swap must keep 47 ps.
+- The copied cones repeat some logic that release 1.0 already has (a core
+  reset term and part of a write decode), some tens of cells, because the
+  internal nets of two syntheses can't be matched by name.
+- The ECO's synthesis keeps release 1.0's registers by a list. Without it,
+  synthesis proved seven bits of `u_unroller.first_word` unneeded and dropped
+  them, while release 1.0's layout keeps them.
+- The bench reaches the set of `STATUS` bit 4 in its clearing cycle by trials
+  that repeat until the copy falls on the clear, so that evidence rests on the
+  fixed seed. A hand-made copy in which the clear of bit 4 is ignored failed
+  the run, but not in the trial built for it.
+- The pair at 0x05 shows no more clipped segments than segments only until
+  `SEG_COUNT` first wraps; after that the difference holds modulo 2^16
+  (interface, section 5).
+- A ring reset can lose a core flag that a capture took but the ring had not
+  yet copied, as for the error flags of release 1.0.
+- The chains grew, so the top must generate its scan patterns again from the
+  ECO's netlist (integration notes, section 10).
+
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
 needed. Flat timing across a hierarchy does not apply, because the block is
 hardened as one level.
@@ -139,6 +176,39 @@ Signed off: both grades, every check in both modes at SS, TT and FF, and the
 release bars of each. Estimated: power and static drop of both grades. Open:
 nothing in `tb/pending` or `signoff/pending`. The weaknesses above stand.
 
+## Release 1.2
+
+Release 1.2 carries release 1.0 and the 1.5 GHz grade, both unchanged, and
+functional ECO 1 on release 1.0 (specification, section 17). The ECO adds
+`SAT_COUNT` at 0x05 (saturated segments in bits 15:0, `SEG_COUNT` of the same
+shadow copy in bits 31:16), the sticky `STATUS` bit 4 and `ID` 0x4654_020C.
+Its RTL, bench and model changes are patches in `eco/1/`, applied by make to
+copies in `build/eco1`. Its layout is a scripted stage on release 1.0's final
+database, which make rebuilds first: 56 new flip-flops and 318 other cells
+are added next to the pins they connect, no start cell moves, and only
+touched nets are routed again (run 15). It applies to the 941 ps part only.
+
+| View | ECO 1 |
+|---|---|
+| GDS | `build/eco1/be/views/feldspar_fti.gds` |
+| LEF abstract | `build/eco1/be/views/feldspar_fti.lef` |
+| Liberty, SS, TT and FF | `build/eco1/be/views/feldspar_fti_{ss,tt,ff}.lib` |
+| Netlist | `build/eco1/be/views/feldspar_fti.v` |
+| SPEF, SS, TT and FF | `build/eco1/be/views/feldspar_fti_{ss,tt,ff}.spef` |
+| SDC, func and shift modes | `build/eco1/be/views/feldspar_fti_{func,shift}.sdc` |
+| Worst paths | `build/eco1/be/views/{units,unit_paths,classes}.txt`, and the new logic's in `build/eco1/be/eco1/eco1_new_paths.rpt` |
+| Vt report | `build/eco1/checks/vt_report.txt` |
+| Make target | `make views ECO=1`, `make check-vt-final ECO=1` |
+| Sign-off | `make signoff ECO=1`: SIGNOFF PASS |
+
+![ECO 1 on release 1.0's layout, the new cells in red](doc/layout_eco1.png)
+
+The picture shows the ECO's final layout (run 15) with its 374 new cells in
+red, drawn by `flow/picture_marked.py` (`make picture ECO=1`). The new logic
+sits in the channel between the coefficient macros, beside the ring and
+snapshot registers, and along the east side of the datapath, beside the
+output stage.
+
 ## Using the repository
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -149,12 +219,13 @@ holds their own options lives in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and what CI runs, for release 1.0 and then for the 1.5 GHz grade: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run |
+| `make ci` | The test command and what CI runs, for release 1.0, then for the 1.5 GHz grade and for ECO 1: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run; for ECO 1 the flow step is the proofs of the ECO netlist and the ECO stage on release 1.0's rebuilt layout, and the floorplan check and early run take the ECO's database |
 | `make` | The whole flow from RTL to the hand-off views |
 | `make signoff` | The whole flow, the sign-off command on every check, and the project's own checks |
 | `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode, in `build/be/views` |
 | `GRADE=1500` | Added to any target, builds the 1.5 GHz grade in `build/g1500`, from a copy of the RTL with `grades/1500/rtl.patch` applied |
 | `make check-footprint GRADE=1500` | Compares the grade's LEF abstract with release 1.0's |
+| `ECO=1` | Added to any target, builds functional ECO 1 in `build/eco1`: the patched RTL and bench, the ECO synthesis, the netlist change (`make eco-proofs ECO=1` proves it), the ECO stage on release 1.0's final database (`make eco1 ECO=1`), views and checks |
 
 Stages rerun only when the content of their inputs changes. `build/` holds all
 results and is never committed.
