@@ -208,7 +208,9 @@ snapshot capture's reset term, which the minimum reset lengths hide).
 Not run or open
 ===============
 
-- DRC draws beyond the default window set are in the table of the runs'
-  README once run.
+- The DRC deck judges 36 of the die's 170 windows a run. Draws 2 and 3
+  (``--only drc --seed 2`` and ``3``) passed too, with no judged marker and
+  28,649 and 27,436 markers in the rules that stock blocks break. The three
+  draws can overlap, so they cover only a sample of the die.
 - The frozen comparison keeps ports, pins, pin order, outline, placement and
   the clock tree. The logic is not frozen, since the ECO changes it.

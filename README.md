@@ -42,7 +42,7 @@ rows.
 | Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | sign-off `ir` |
 | Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | sign-off `size` |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in the default draw, LVS clean | sign-off `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | sign-off `drc`, `lvs` |
 | Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | sign-off `power` |
 | ECO: release 1.0's ports, pins, pin order, outline, placement and clock tree | | | | | unchanged but the 56 new flops on the tree | sign-off `frozen` |
 | ECO: start cells moved | | | | | 0 of at most 0 | sign-off `goals` |
@@ -86,7 +86,8 @@ Known weaknesses and open points:
 - Power and the static drop rest on the SRAMs' typical-only views and the
   specification's macro power, so both are estimates.
 - Each DRC run judges 36 of the die's 170 windows. Eight draws on release
-  1.0 and five on the grade's final layout had no judged marker, but their
+  1.0, five on the grade's final layout and three on ECO 1's had no judged
+  marker, but their
   windows can overlap, so together they cover only a sample of each die.
 - Six mutants of the drawn sets 2, 3 and 4 survive on release 1.0. Each is a
   lost reset or a load change that the minimum reset lengths hide. The
