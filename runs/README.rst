@@ -38,6 +38,9 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 14     ffa653d  release 1.1, 666 ps  +22.2       0      +12.3     0         0          3,460
 15     aeb8d8d  ECO 1, sign-off,     +61.5       0      +10.9     0         0          3,453
                 passed
+16     c3e46b5  release 1.2, 941 ps  +61.5       0      +11.9     0         0          3,404
+16     c3e46b5  release 1.2, 666 ps  +22.2       0      +12.3     0         0          3,460
+16     c3e46b5  release 1.2, ECO 1   +61.5       0      +10.9     0         0          3,453
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -65,7 +68,8 @@ Notes on the table:
 
 Run 15 is functional ECO 1 (``ECO=1``), a stage on release 1.0's final
 database of run 08. Its overflow column is that of the incremental global
-route of the touched nets.
+route of the touched nets. Run 16 signed off release 1.0, the grade and
+ECO 1 from one clean checkout, each to the final DEF of its own run.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -26,7 +26,7 @@ figures of its sign-off run: release 1.0 (941 ps) from run 08 at commit
 45ce724, the 1.5 GHz grade (666 ps) from run 13 at commit 6fdde30, and
 functional ECO 1 (941 ps, release 1.0's limits) from run 15 at commit aeb8d8d,
 all in `runs/`. Run 14 repeated the first two from a clean checkout of release
-1.1. ECO 1's targets are release 1.0's, and its own goals are the last four
+1.1, and run 16 all three from a clean checkout of release 1.2. ECO 1's targets are release 1.0's, and its own goals are the last four
 rows.
 
 | Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Source |
@@ -79,7 +79,12 @@ sign-off runs, passed in a fresh clone with an empty HOME.
 Functional ECO 1 (release 1.2) is signed off: `make signoff ECO=1` ended in
 SIGNOFF PASS with every own check passing (run 15). Its stage started from
 release 1.0's final database, rebuilt to the DEF of run 08, and kept every
-start cell in place, with 374 cells added and none removed.
+start cell in place, with 374 cells added and none removed. A clean checkout
+of commit c3e46b5 rebuilt release 1.0, the grade and ECO 1 to the final DEFs
+of runs 08, 13 and 15, and `make signoff` and the release bars passed for all
+three there (run 16). `make ci`, which covers release 1.0, the grade and ECO 1
+through their early sign-off runs, passed in a fresh clone with an empty HOME
+in 13.5 minutes.
 
 Known weaknesses and open points:
 
