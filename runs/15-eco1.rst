@@ -72,23 +72,20 @@ Before the repair, with the new cells placed and globally routed, setup was
 all 32 frame data terms. The repair on new cells and the nets into them
 brought it to +50.2 ps.
 
-====================================  ===========  ==========
-Figure (the stage's own timing)       Release 1.0  ECO 1
-====================================  ===========  ==========
-Setup WNS, SS, func (ps)              +50.3        +47.9
-Setup WNS, FF, func (ps)              +306.3       +304.4
-Hold WNS, FF, func (ps)               +13.9        +11.6
-Hold WNS, SS, func (ps)               +43.6        +32.3
-Setup WNS, SS, shift (ps)             +1,453.6     +1,411.5
-Hold WNS, FF, shift (ps)              +13.9        +11.6
-SLVT cells, share of cells and area   23, 0.1%,    23, 0.1%,
-                                      0.4%         0.4%
-LVT cells, share of cells and area    208, 1.0%,   218, 1.1%,
-                                      1.2%         1.2%
-RVT cells, share of cells and area    20,140,      20,504,
-                                      98.9%, 98.5% 98.8%, 98.5%
-Cell leakage, SS (uW)                 44.6         45.3
-====================================  ===========  ==========
+===================================  ====================  ====================
+Figure (the stage's own timing)      Release 1.0           ECO 1
+===================================  ====================  ====================
+Setup WNS, SS, func (ps)             +50.3                 +47.9
+Setup WNS, FF, func (ps)             +306.3                +304.4
+Hold WNS, FF, func (ps)              +13.9                 +11.6
+Hold WNS, SS, func (ps)              +43.6                 +32.3
+Setup WNS, SS, shift (ps)            +1,453.6              +1,411.5
+Hold WNS, FF, shift (ps)             +13.9                 +11.6
+SLVT cells, share of cells and area  23, 0.1%, 0.4%        23, 0.1%, 0.4%
+LVT cells, share of cells and area   208, 1.0%, 1.2%       218, 1.1%, 1.2%
+RVT cells, share of cells and area   20,140, 98.9%, 98.5%  20,504, 98.8%, 98.5%
+Cell leakage, SS (uW)                44.6                  45.3
+===================================  ====================  ====================
 
 The stage added 374 logic cells (356 of the change and 18 of the repair),
 removed none, and resized and moved no start cell. It rerouted 564 nets by
