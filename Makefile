@@ -31,6 +31,19 @@ endif
 include eco/$(ECO)/eco.mk
 endif
 
+# ------------------------------------------------------------------------------
+# Outline of a derivative
+# ------------------------------------------------------------------------------
+# OUTLINE=compact builds the compact derivative: ECO 1's RTL laid out anew in
+# its own outline, in a build folder of its own. It is not a grade or an ECO.
+OUTLINE ?=
+ifneq ($(OUTLINE),)
+ifneq ($(GRADE)$(ECO),)
+$(error OUTLINE=$(OUTLINE) is a layout of its own, not one of GRADE or ECO)
+endif
+include outlines/$(OUTLINE)/outline.mk
+endif
+
 include tools/tools.mk
 include tools/backend_options.mk
 
@@ -42,6 +55,13 @@ FLOW_SCRIPTS ?= flow
 FUNC_SDC     ?= constraints/func.sdc
 RTL_DIR      ?= rtl
 PIN_TABLE    ?=
+
+# Floorplan settings that a derivative replaces; the defaults are release
+# 1.0's: its outline file, every pin from PIN_TABLE where one is given, and a
+# global placement density of 0.60.
+OUTLINE_FILE    ?= $(FLOW_SCRIPTS)/outline.tcl
+PIN_TABLE_EDGES ?=
+PLACE_DENSITY   ?= 0.60
 
 RTL_FILES := fti_pkg.sv $(filter-out fti_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv))))
 RTL       := $(addprefix $(RTL_DIR)/,$(RTL_FILES))
@@ -124,13 +144,15 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC) PIN_TABLE=$(PIN_TABLE)
+STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FUNC_SDC) PIN_TABLE=$(PIN_TABLE) \
+            OUTLINE_FILE=$(OUTLINE_FILE) PIN_TABLE_EDGES="$(PIN_TABLE_EDGES)" PLACE_DENSITY=$(PLACE_DENSITY)
+PIN_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,pins.tcl pins_north.tcl outline.tcl)
 COMMON    = $(FLOW_SCRIPTS)/libraries.tcl tools/tools.mk
 
 floorplan: $(FLOOR_DIR)/floorplan.odb
 
 $(FLOOR_DIR)/inputs.sha: $(SYNTH_DIR)/synth.v FORCE
-	$(call stamp,$(SYNTH_DIR)/synth.v $(FUNC_SDC) $(COMMON) $(PIN_TABLE) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl outline.tcl constraints.tcl pins.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(SYNTH_DIR)/synth.v $(FUNC_SDC) $(COMMON) $(PIN_TABLE) $(OUTLINE_FILE) $(PIN_SCRIPTS) $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl constraints.tcl),$(LAYOUT_VERSION) $(PIN_TABLE_EDGES))
 
 $(FLOOR_DIR)/floorplan.odb: $(FLOOR_DIR)/inputs.sha
 	$(call layout,$(FLOOR_DIR),$(FLOW_SCRIPTS)/floorplan.tcl,floorplan,$(STAGE_ENV) NETLIST=$(SYNTH_DIR)/synth.v)
@@ -155,7 +177,7 @@ $(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha
 global_place: $(GLOBAL_DIR)/global_place.odb
 
 $(GLOBAL_DIR)/inputs.sha: $(PDN_DIR)/pdn.odb FORCE
-	$(call stamp,$(PDN_DIR)/pdn.odb $(FUNC_SDC) $(COMMON) $(PIN_TABLE) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl constraints.tcl pins.tcl scan_stitch.tcl checks.tcl report_vt.tcl),$(LAYOUT_VERSION))
+	$(call stamp,$(PDN_DIR)/pdn.odb $(FUNC_SDC) $(COMMON) $(PIN_TABLE) $(PIN_SCRIPTS) $(addprefix $(FLOW_SCRIPTS)/,global_place.tcl constraints.tcl scan_stitch.tcl checks.tcl report_vt.tcl),$(LAYOUT_VERSION) $(PIN_TABLE_EDGES) $(PLACE_DENSITY))
 
 $(GLOBAL_DIR)/global_place.odb: $(GLOBAL_DIR)/inputs.sha
 	$(call layout,$(GLOBAL_DIR),$(FLOW_SCRIPTS)/global_place.tcl,global_place,$(STAGE_ENV) INPUT=$(PDN_DIR)/pdn.odb)
@@ -205,19 +227,25 @@ MODEL_FILES  = $(RTL_DIR)/fti_pkg.sv $(MODEL_DIR)/fti_model_pkg.sv $(MODEL_DIR)/
 
 .PHONY: ci ci-function ci-model ci-early signoff
 
-# The steps run for release 1.0, then for each grade in CI_GRADES and each ECO
-# in CI_ECOS.
-CI_GRADES ?= 1500
-CI_ECOS   ?= 1
+# The steps run for release 1.0, then for each grade in CI_GRADES, each ECO
+# in CI_ECOS and each derivative outline in CI_OUTLINES. A derivative's RTL,
+# testbench and model are an ECO's, whose own steps run them, so it adds only
+# its flow, floorplan check and early sign-off.
+CI_GRADES        ?= 1500
+CI_ECOS          ?= 1
+CI_OUTLINES      ?= compact
+CI_OUTLINE_STEPS := ci-flow check-floorplan ci-early
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix grade$(grade):,$(CI_STEPS))) \
-	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))); do \
+	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))) \
+	            $(foreach outline,$(CI_OUTLINES),$(addprefix outline-$(outline):,$(CI_OUTLINE_STEPS))); do \
 	  case $$step in \
-	    grade*:*) prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
-	    eco*:*)   prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \
-	    *)        settings= ;; \
+	    grade*:*)   prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
+	    eco*:*)     prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \
+	    outline-*:*) prefix=$${step%%:*}; settings="OUTLINE=$${prefix#outline-}" ;; \
+	    *)           settings= ;; \
 	  esac; \
 	  target=$${step#*:}; \
 	  if $(MAKE) --no-print-directory $$settings $$target; then passed=$$((passed + 1)); \
@@ -278,4 +306,11 @@ include flow/backend.mk
 # ------------------------------------------------------------------------------
 ifneq ($(ECO),)
 include eco/$(ECO)/rules.mk
+endif
+
+# ------------------------------------------------------------------------------
+# Derivative outline
+# ------------------------------------------------------------------------------
+ifneq ($(OUTLINE),)
+include outlines/$(OUTLINE)/rules.mk
 endif

@@ -23,7 +23,12 @@ source [file dirname [info script]]/constraints.tcl
 # The outline, the regions and the macro origins are frozen inputs, so a new
 # netlist never moves them. The cell area is still reported, each flop at the
 # size of its scan twin, because the scan swap comes right after this stage.
-source [file dirname [info script]]/outline.tcl
+# OUTLINE_FILE names a derivative's own outline; release 1.0's is the default.
+set outline_file [file dirname [info script]]/outline.tcl
+if {[info exists ::env(OUTLINE_FILE)] && $::env(OUTLINE_FILE) ne ""} {
+    set outline_file $::env(OUTLINE_FILE)
+}
+source $outline_file
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

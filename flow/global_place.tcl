@@ -15,8 +15,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ------------------------------------------------------------------------------
 # A first pass without timing gives the pins their places on their edges.
 # Outside the macros the rows are under half full, so a target density of
-# 0.6 keeps the datapath together.
+# 0.6 keeps the datapath together. A derivative in a smaller outline sets its
+# own (PLACE_DENSITY).
 set density 0.60
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set density $::env(PLACE_DENSITY)
+}
 global_placement -skip_io -density $density
 source [file dirname [info script]]/pins.tcl
 global_placement -timing_driven -density $density

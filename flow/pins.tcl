@@ -10,7 +10,19 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # A grade that is a drop-in for an earlier layout takes every signal pin from
 # that layout's table (PIN_TABLE), so the pins never move with the netlist.
-if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+# A derivative of another width (PIN_TABLE_EDGES = "west east") takes only the
+# west and east pins from it, at the same heights, and places the north pins
+# in the table's order over its own stretches (flow/pins_north.tcl).
+set table_edges {}
+if {[info exists ::env(PIN_TABLE_EDGES)]} {
+    set table_edges $::env(PIN_TABLE_EDGES)
+}
+if {$table_edges ne "" && $table_edges ne "west east"} {
+    error "PIN_TABLE_EDGES is '$table_edges'; only 'west east' is known"
+}
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne "" && $table_edges ne ""} {
+    source [file dirname [info script]]/pins_north.tcl
+} elseif {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     set tech [ord::get_db_tech]
     set table [open $::env(PIN_TABLE)]
     set from_table {}
