@@ -19,6 +19,16 @@ CHECK_SDC       ?= $(FUNC_SDC)
 CHECK_SPEF_SS   ?= $(BACKEND_BUILD)/views/feldspar_fti_ss.spef
 CHECK_SPEF_FF   ?= $(BACKEND_BUILD)/views/feldspar_fti_ff.spef
 
+# Floorplan limits, release 1.0's unless a derivative sets its own. A least
+# core width of 0 is not judged, and no orientation list keeps the MY and R0
+# rule of the lo and hi macros.
+CHECK_UTILIZATION    ?= 50.0 60.0
+CHECK_ASPECT         ?= 1.7 2.3
+CHECK_MIN_CHANNEL    ?= 15.0
+CHECK_MIN_CORE_WIDTH ?= 0
+CHECK_ORIENTATIONS   ?=
+PIN_ORDER_REFERENCE  ?=
+
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -28,17 +38,29 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 # The layout sessions of the checks take four threads
 check-floorplan check-clocks: THREADS := 4
 
+# A derivative outline has its own size, so only a grade or an ECO must keep
+# the released footprint.
 checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
         check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO),check-footprint)
 
 # ------------------------------------------------------------------------------
 # Placed design
 # ------------------------------------------------------------------------------
+FLOORPLAN_LIMITS = OUTLINE_FILE=$(OUTLINE_FILE) CHECK_UTILIZATION="$(CHECK_UTILIZATION)" \
+                   CHECK_ASPECT="$(CHECK_ASPECT)" CHECK_MIN_CHANNEL="$(CHECK_MIN_CHANNEL)" \
+                   CHECK_MIN_CORE_WIDTH="$(CHECK_MIN_CORE_WIDTH)" CHECK_ORIENTATIONS="$(CHECK_ORIENTATIONS)"
+
+# With PIN_ORDER_REFERENCE set, the edge pins are also held to release 1.0's
+# abstract. Both checks run before the verdict.
 check-floorplan: $(CHECK_PLACED_DB)
+	$(if $(PIN_ORDER_REFERENCE),@$(MAKE) --no-print-directory OUTLINE= GRADE= ECO= KEEP_REGISTERS= \
+	    $(RELEASED_VIEWS)/feldspar_fti.v)
 	@mkdir -p $(CHECKS_BUILD)/floorplan
-	@( $(call layout,$(CHECKS_BUILD)/floorplan,checks/floorplan_check.tcl,floorplan_check,INPUT=$<) ) > /dev/null; \
+	@( $(call layout,$(CHECKS_BUILD)/floorplan,checks/floorplan_check.tcl,floorplan_check,INPUT=$< \
+	   $(FLOORPLAN_LIMITS)) ) > /dev/null; \
 	status=$$?; \
 	grep -E '^(ok|FAIL) |floorplan_check: |ERROR' $(CHECKS_BUILD)/floorplan/floorplan_check.log; \
+	$(if $(PIN_ORDER_REFERENCE),python3 checks/pin_order_check.py $(<:.odb=.def) $(PIN_ORDER_REFERENCE) || status=1;) \
 	exit $$status
 
 check-vt-placed: $(CHECK_PLACED_DB)

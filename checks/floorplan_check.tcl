@@ -3,12 +3,23 @@
 # Placed design against the floorplan and scan targets
 # ==============================================================================
 # Reads INPUT, a placed database with stitched chains. SYNC_FIRST, a regular
-# expression, names the first stage of every synchronizer.
+# expression, names the first stage of every synchronizer. OUTLINE_FILE and
+# the CHECK_* variables replace release 1.0's outline and limits.
 
-set utilization_range {50.0 60.0}
-set aspect_range      {1.7 2.3}
+proc setting {name default} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return [string trim $::env($name)]
+    }
+    return $default
+}
+
+set outline_file      [setting OUTLINE_FILE [file join [file dirname [info script]] .. flow outline.tcl]]
+set utilization_range [setting CHECK_UTILIZATION {50.0 60.0}]
+set aspect_range      [setting CHECK_ASPECT {1.7 2.3}]
 set min_core_height   88.0
-set min_channel       15.0
+set min_core_width    [setting CHECK_MIN_CORE_WIDTH 0]
+set min_channel       [setting CHECK_MIN_CHANNEL 15.0]
+set orientations      [setting CHECK_ORIENTATIONS {}]
 set min_keepout       1.0
 set stack_step        2.16
 set chain_count       9
@@ -38,6 +49,40 @@ proc judge {ok item detail} {
 
 proc microns {value} {
     expr {$value / double($::dbu)}
+}
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+proc bad_setting {message} {
+    puts "floorplan_check: FAIL: $message"
+    exit 1
+}
+
+foreach {name value count} [list CHECK_UTILIZATION $utilization_range 2 CHECK_ASPECT $aspect_range 2 \
+        CHECK_MIN_CHANNEL $min_channel 1 CHECK_MIN_CORE_WIDTH $min_core_width 1] {
+    if {[catch {llength $value} length] || $length != $count} {
+        bad_setting "$name '$value' is not $count number(s)"
+    }
+    foreach number $value {
+        if {![string is double -strict $number]} {
+            bad_setting "$name '$value' is not $count number(s)"
+        }
+    }
+    if {$count == 2 && [lindex $value 0] > [lindex $value 1]} {
+        bad_setting "$name '$value' is not a range"
+    }
+}
+if {[catch {llength $orientations}]} {
+    bad_setting "CHECK_ORIENTATIONS '$orientations' is not a list"
+}
+foreach orientation $orientations {
+    if {$orientation ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+        bad_setting "CHECK_ORIENTATIONS has an unknown orientation '$orientation'"
+    }
+}
+if {![file isfile $outline_file]} {
+    bad_setting "no outline file $outline_file"
 }
 
 # ------------------------------------------------------------------------------
@@ -104,9 +149,21 @@ judge [expr {$aspect >= $low && $aspect <= $high}] aspect \
     [format "core %.2f x %.2f um, width/height %.2f, limits %s" $core_width $core_height $aspect $aspect_range]
 judge [expr {$core_height >= $min_core_height}] core_height \
     [format "%.2f um, at least %.0f" $core_height $min_core_height]
+if {$min_core_width > 0} {
+    judge [expr {$core_width >= $min_core_width - 0.0005}] core_width \
+        [format "%.3f um, at least %.3f" $core_width $min_core_width]
+}
 
 # Frozen outline and macro origins
-source [file join [file dirname [info script]] .. flow outline.tcl]
+if {[catch {source $outline_file} message]} {
+    bad_setting "can't read the outline $outline_file: $message"
+}
+foreach name {outline_margin outline_core_width outline_core_height outline_die_width
+              outline_die_height outline_macros outline_ring_pins outline_core_pins} {
+    if {![info exists $name]} {
+        bad_setting "$outline_file sets no $name"
+    }
+}
 
 proc near {a b} {
     expr {abs($a - $b) < 0.0005}
@@ -159,11 +216,14 @@ dict for {name count} $macro_counts {
 }
 judge [expr {[llength $macros] == 6}] macro_total "[llength $macros] macros"
 
-# The lo halves are mirrored to face their hi partners
+# The lo halves are mirrored to face their hi partners. A derivative may
+# allow other orientations, and the facing items below then judge the pairs.
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
-    if {[regexp {u_(bank[01]|coef)_lo} $name]} {
+    if {$orientations ne ""} {
+        judge [expr {$orient in $orientations}] orientation "$name $orient, allowed $orientations"
+    } elseif {[regexp {u_(bank[01]|coef)_lo} $name]} {
         judge [expr {$orient eq "MY"}] orientation "$name $orient, expected MY"
     } elseif {[regexp {u_(bank[01]|coef)_hi} $name]} {
         judge [expr {$orient eq "R0"}] orientation "$name $orient, expected R0"
@@ -243,6 +303,7 @@ proc pin_side {inst} {
     expr {$west > $east ? "west" : "east"}
 }
 
+set faces [dict create]
 foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
     set side [pin_side $inst]
@@ -258,11 +319,30 @@ foreach inst $macros {
             set facing [$other getName]
         }
     }
+    dict set faces [$inst getName] $facing
     if {$facing eq ""} {
         judge 1 channel "[$inst getName] pins $side face no macro"
     } else {
         judge [expr {$gap >= $min_channel}] channel \
             [format "%s pins %s, %.2f um to %s, at least %.0f" [$inst getName] $side $gap $facing $min_channel]
+    }
+}
+
+# Pairs under free orientations
+if {$orientations ne ""} {
+    foreach inst $macros {
+        set name [$inst getName]
+        if {![regexp {^(.*u_(?:bank[01]|coef))_(lo|hi)(.*)$} $name -> stem half rest]} {
+            judge 0 facing "$name is neither a lo nor a hi macro"
+            continue
+        }
+        set partner ${stem}_[expr {$half eq "lo" ? "hi" : "lo"}]$rest
+        set faced [dict get $faces $name]
+        set detail "$name faces [expr {$faced eq "" ? "no macro" : $faced}]"
+        if {$faced ne $partner} {
+            append detail ", not its partner $partner"
+        }
+        judge [expr {$faced eq $partner}] facing $detail
     }
 }
 
