@@ -392,3 +392,73 @@ below.
 
 The scan shift simulation and the floorplan check named for DR-20 are those of
 section 1, run on the ECO's final database.
+
+5. Review of the compact derivative
+===================================
+
+The plan of the compact derivative (Feldspar-FTI architecture, section 13)
+was reviewed in the same way before its layout work (Feldspar-FTI plan
+review, DR-23 to DR-27). No target was eased. Four findings are rated
+serious, because each would have broken the static drop, the local density
+that the outline was sized for, the pin order that the top relies on, or the
+lock over the functional verdict. The findings are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by       |
++=======+======================================+==========+==================================+==================+
+| DR-23 | A first draft sized the core at 70%  | Serious  | The core is at least 124.416 um  | Sign-off ir with |
+|       | utilization from the first           |          | wide (2,304 sites), so the x =   | the derivative's |
+|       | synthesis. Below a cell area of      |          | 120 um VSS pads and the three    | feed points and  |
+|       | about 3,406 um2 the die is under 128 |          | straps under each lie on the     | the floorplan    |
+|       | um wide, the VSS pads at x = 120 um  |          | block, and every pad lies wholly | check's core     |
+|       | leave the block, and VSS keeps four  |          | inside the die (specification,   | width (run 17)   |
+|       | of its six pads, none east of x = 80 |          | sections 18.2 and 18.5).         |                  |
+|       | um where the interpolator sits, so   |          |                                  |                  |
+|       | the drop rises above 2%. Just above  |          |                                  |                  |
+|       | that area, the outer strap under     |          |                                  |                  |
+|       | those pads runs past the core edge   |          |                                  |                  |
+|       | and its feed points lie on no wire.  |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-24 | With a 124.4 um core, the two macro  | Serious  | Each region's width comes from   | First placement  |
+|       | pairs and 15 um pin channels take    |          | its cell area in release 1.0's   | and global       |
+|       | about 82.6 um, which leaves about    |          | and ECO 1's final layout at a    | route: local     |
+|       | 41.8 um for the input strip,         |          | local density of at most 65%,    | density by       |
+|       | unroller, interpolator and output.   |          | and the core width is their sum. | region and       |
+|       | Those hold about 2,330 um2 of cells, |          | The die goal is 12,400 um2, a    | overflow; sign-  |
+|       | about 72% local density against      |          | core of at most 129.97 um        | off goals on die |
+|       | about 42% in release 1.0, and the    |          | (specification, section 18.2).   | area (run 17)    |
+|       | locked die goal leaves no room to    |          |                                  |                  |
+|       | back off.                            |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-25 | The pin script places the pins of    | Serious  | West and east pins keep release  | Pin check in the |
+|       | each edge's stretch in the order     |          | 1.0's places, since the height   | floorplan check, |
+|       | that placement favours, so a fresh   |          | is unchanged, and north pins     | which failed on  |
+|       | synthesis and placement reorders the |          | keep release 1.0's order over    | a swapped pair;  |
+|       | buses. The floorplan check looked    |          | the new stretches. A pin check   | sign-off frozen  |
+|       | only at sides, and the footprint     |          | compares each edge's order with  | pin_order        |
+|       | check does not apply to a new        |          | release 1.0's abstract and the   | against release  |
+|       | footprint.                           |          | west and east shapes exactly     | 1.0 (run 17)     |
+|       |                                      |          | (specification, section 18.4).   |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-26 | ECO 1's testbench patch carries the  | Serious  | The ECO's testbench patch is     | Sign-off lock,   |
+|       | model change, the saturation run and |          | locked, and the derivative runs  | bench and        |
+|       | the expectations for 0x05, STATUS    |          | all twelve testbench runs, the   | gatesim of the   |
+|       | bit 4 and version 0x02, and only the |          | saturation run included, on the  | derivative (run  |
+|       | release testbench was locked, so the |          | RTL and on the final netlist.    | 17)              |
+|       | derivative's functional verdict      |          |                                  |                  |
+|       | rested on a file outside the lock.   |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-27 | The region order conflicted with a   | Minor    | The clause is dropped and        | Floorplan check  |
+|       | clause that put the coefficient      |          | release 1.0's order kept.        | (orientations,   |
+|       | block beside the interpolator. Macro |          | Orientations are R0, MY, MX or   | facing pairs,    |
+|       | orientations were open. The aspect   |          | R180 only, so the M4 pin edges   | aspect ratio)    |
+|       | ratio had no target of the           |          | and supply stripes stay          | and sign-off     |
+|       | derivative's own, and the die        |          | vertical. The aspect ratio of    | goals (run 17)   |
+|       | height, which sets the column pitch, |          | about 1.45 is the derivative's   |                  |
+|       | had no goal.                         |          | own target. The die height has a |                  |
+|       |                                      |          | locked goal of 92.34 um beside   |                  |
+|       |                                      |          | the core height.                 |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+
+The pin check named for DR-25 is ``checks/pin_order_check.py``, which ``make
+check-floorplan OUTLINE=compact`` runs beside the floorplan check.

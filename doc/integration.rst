@@ -285,3 +285,64 @@ Footprint check                                     ``make check-footprint
                                                     ECO=1``
 Sign-off               ``make signoff``             ``make signoff ECO=1``
 =====================  ===========================  ===========================
+
+11. Compact derivative (release 1.3)
+====================================
+
+Release 1.3 adds the compact derivative (Feldspar-FTI specification, section
+18) for the cost-reduced four-channel ASIC. It is ECO 1's function at 941 ps
+in a die 35.316 um narrower at the same height, so the channel column keeps
+its pitch. The derivative is not a drop-in for release 1.0 or ECO 1: its die,
+LEF and north pin places are new, and the top takes a new footprint. The
+items that change are listed below.
+
+=======================  ============================  ============================
+Item                     Release 1.0 and ECO 1         Compact derivative
+=======================  ============================  ============================
+Die                      164.052 x 92.340 um,          128.736 x 92.340 um,
+                         15,148.6 um2                  11,887.5 um2
+Core                     159.732 x 88.020 um           124.416 x 88.020 um
+West pins                Release 1.0's places          The same places
+East pins                Release 1.0's places          The same heights, layers
+                                                       and shapes, on the new east
+                                                       edge
+North pins               Ring pins over 14.904 to      The same order, ring pins
+                         64.314 um, core pins over     over 7.722 to 52.866 um,
+                         99.414 to 161.892 um          core pins over 81.378 to
+                                                       126.576 um
+Supply bumps assumed     Eight VDD, six VSS            Six VDD (x = 20, 60 and
+                                                       100 um), six VSS (x = 40,
+                                                       80 and 120 um)
+=======================  ============================  ============================
+
+The pins have the same names, directions, layers and sizes as release 1.0's,
+and each edge holds them in release 1.0's order, so the top's buses keep
+their order and only the north pins' x positions and the east pins' edge
+move. The supply pins are M9 straps at release 1.0's bump plan, which the
+top meets with its bumps at (20 + 40i, 20 + 40j) um for VDD and
+(40 + 40i, 40 + 40j) um for VSS from the die origin.
+
+The register map, the ``ID`` (0x4654_020C), ``SAT_COUNT`` and ``STATUS`` bit
+4 are ECO 1's (section 10), so the firmware cannot tell the derivative from
+ECO 1 and need not. The clocks, port budgets, latency, minimum resets,
+power-up sequence, coefficient loading, output alignment and test modes are
+those of sections 3 to 7.
+
+The views have the names and content of section 8 and are written to
+``build/compact/be/views``. The top must take the whole set from there, and
+the Liberty views give the derivative's own clock insertion delays. The nine
+chains keep their ports. Their lengths differ from ECO 1's (527, 527, 526
+six times, and 263 on ``ring_clk``), so the top generates its scan patterns
+from this netlist. The targets that build and check the derivative are listed
+below.
+
+=====================  ============================================================
+Item                   Command and folder
+=====================  ============================================================
+Views                  ``make views OUTLINE=compact``, in
+                       ``build/compact/be/views``
+Vt report              ``make check-vt-final OUTLINE=compact``, in
+                       ``build/compact/checks``
+Floorplan and pins     ``make check-floorplan OUTLINE=compact``
+Sign-off               ``make signoff OUTLINE=compact``
+=====================  ============================================================

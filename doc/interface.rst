@@ -236,7 +236,10 @@ read as zero and ignore writes.
 Functional ECO 1 (Feldspar-FTI specification, section 17), released in
 release 1.2 for the 941 ps part, changes the registers below. The ports, their
 timing and every other register are those of release 1.0, and the 1.5 GHz
-grade is unchanged.
+grade is unchanged. The compact derivative of release 1.3 (specification,
+section 18) implements ECO 1's RTL in a narrower layout, so it has exactly
+ECO 1's registers, ``ID`` and behaviour at the ports, and everything in this
+document that is stated for ECO 1 holds for it.
 
 +---------+-------------+--------+----------+----------------------------------------------+
 | Addr    | Name        | Access | Reset    | Fields with ECO 1                            |

@@ -20,9 +20,11 @@ Four 8-bit samples enter and four 12-bit samples leave in every cycle of the
 941 ps core clock (4.25 GS/s). A second speed grade with the same footprint
 runs the core at 666 ps (6.0 GS/s) and is specified in section 16. Release 1.2
 carries functional ECO 1, which adds a count of saturated segments to the
-941 ps part on its signed-off layout (section 17). A register ring on its own
-100 MHz clock carries control, status and the coefficient table. The ports and
-registers are specified in the Feldspar-FTI interface.
+941 ps part on its signed-off layout (section 17), and release 1.3 lays that
+function out anew in a narrower die of the same height, the compact
+derivative (section 18). A register ring on its own 100 MHz clock carries
+control, status and the coefficient table. The ports and registers are
+specified in the Feldspar-FTI interface.
 
 The units are listed below in the order of the data flow, west to east.
 
@@ -1459,3 +1461,187 @@ drives, and changes only the expectations that the ECO changes (``SAT_COUNT``,
 ``STATUS`` bit 4 and the ``ID`` version). It removes or widens no existing
 check. Release 1.0 and the grade keep the locked testbench and its
 expectations.
+
+18. Compact derivative
+======================
+
+18.1 Derivative
+---------------
+
+A cost-reduced four-channel ASIC of the same family samples at the same
+4.25 GS/s per channel and has less room for the four channel macros. Its
+channel column keeps release 1.0's pitch, so the block keeps its height and
+gives up width. The compact derivative is the same function, laid out anew in
+a narrower outline. It implements release 1.0's RTL with ECO 1's patch
+(section 17) and no further RTL change, so its ports, registers, ``ID``
+(0x4654_020C), latency and throughput are ECO 1's. It is a fresh synthesis,
+floorplan, power grid, placement, clock tree and route at 941 ps, not an ECO
+on a frozen layout, and it is released as release 1.3. Release 1.0, the
+1.5 GHz grade and ECO 1 are unchanged beside it.
+
+Make builds the derivative with ``OUTLINE=compact`` in a build folder of its
+own, from patched copies of the RTL, testbench and model, with its own design
+description and sign-off configuration, which includes the derivative's locked
+limits. Those are release 1.0's, except for the outline goals of section
+18.6. Release 1.0's scripts change only where a setting became a variable
+whose default is release 1.0's value: the outline file, the edges that take
+their pins from a table, and the global placement density.
+
+Sections 1 to 15 and 17 hold for the derivative except where this section
+states otherwise.
+
+18.2 Outline
+------------
+
+The outline is derived from the data flow and not scaled from release 1.0.
+The regions keep release 1.0's order from west to east (section 11.2). The
+cell area of each region is read by script from the final database of ECO 1,
+which holds release 1.0's cells and ECO 1's cells in their regions, counting a
+cell in the region that holds its centre, without taps and fill. The core
+height (88.020 um, 326 rows), the 2.16 um die margin, the macro rows and the
+2.43 um gap between the two macro blocks are release 1.0's. The widths follow
+the rules below, in order.
+
+1. Each region gets the width whose rows hold its cell area at a local
+   density of at most 65%. A plain region loses a macro halo (1.2 um) where a
+   macro stands next to it. A macro block is its two macros plus a pin
+   channel, whose rows run between the two halos over the core height, with
+   the whole rows above the macros' halo. The channel is the wider of the one
+   that its cells need and the one that the M4 pin escapes need.
+2. The input strip's rows must reach the M9 straps of both supply nets. The
+   core's west edge cuts the first VDD strap, and the grid generator removes
+   every row piece that holds no VSS strap at its full width, so the strip is
+   at least 5.554 um wide (the first VSS strap ends at 6.514 um).
+3. The core width is the sum of the region widths, but at least 124.416 um
+   (2,304 sites), so that the VSS pads at x = 120 um and the three straps under
+   each lie on the block, and at most 129.97 um, which the die goal allows.
+4. Width above the sum goes to the regions in proportion to their need, so
+   that every region with cells ends at one local density.
+5. Widths are rounded up to whole sites (0.054 um), and the interpolator takes
+   the rounding.
+
+The M4 pins stand six M4 tracks apart on the 256x128 macros and eleven on
+the 256x32 macros, so each pin can drop to M5 in the first track column
+outside the halo, and the escapes need only 2.50 um of channel. The channels
+are therefore set by their cells. The figures of the derivation are listed
+below.
+
+=====================================  =======================================
+Item                                   Value
+=====================================  =======================================
+Cell area, release 1.0 and ECO 1       3,452.5 um2 (release 1.0 alone
+                                       3,404.2 um2)
+Regions at 65%, sum                    121.313 um
+Core width                             124.416 um, the minimum for the bumps
+One local density of the regions       61.7%
+Core                                   124.416 x 88.020 um (326 rows of 2,304
+                                       sites)
+Die                                    128.736 x 92.340 um, 11,887.5 um2,
+                                       21.5% less than release 1.0
+Aspect ratio                           1.41
+Utilization at the floorplan           69.6%
+=====================================  =======================================
+
+The aspect ratio of about 1.45 is the derivative's own target, and the
+minimum core width gives 1.41. The utilization, counted with the macros and
+with every flop at its scan size, is 69.6% against about 67% planned, because
+the core is at its minimum width. The outline, the region bounds and the
+macro origins were fixed at the derivative's first full pass (run 17) and
+are inputs of the floorplan from then on. They never grow.
+
+18.3 Regions and macros
+-----------------------
+
+The region bounds, measured from the die origin, are listed below with each
+region's cell area and its rows in the derived outline.
+
+==================  =========  =========  ==========  =========  ========  =========
+Region              West (um)  East (um)  Width (um)  Cells      Rows      Density
+                                                      (um2)      (um2)
+==================  =========  =========  ==========  =========  ========  =========
+Input strip         2.160      7.722      5.562       105.3      383.9     27.4%
+Coefficient block   7.722      52.866     45.144      559.9      907.5     61.7%
+Gap                 52.866     55.296     2.430       0.1        0         
+Record block        55.296     81.378     26.082      392.3      639.0     61.4%
+Unroller            81.378     89.748     8.370       386.7      631.1     61.3%
+Interpolator        89.748     126.576    36.828      2,008.1    3,241.6   61.9%
+==================  =========  =========  ==========  =========  ========  =========
+
+The coefficient channel is 11.68 um wide and the record channel 9.35 um
+(release 1.0: 15.95 and 15.94 um). Each ``lo`` macro stands at the west bound
+of its block and each ``hi`` macro ends at the east bound, with its origin
+rounded down to whole sites, as in release 1.0. Only R0, MY, MX and R180 may
+be used, so that the M4 pin edges and supply stripes stay vertical. The
+derivative uses release 1.0's MY and R0, so each pair faces its channel. The
+origins are listed below.
+
+==============  ==========  ==========  ===========
+Macro           x (um)      y (um)      Orientation
+==============  ==========  ==========  ===========
+``u_coef_lo``   7.722       2.160       MY
+``u_coef_hi``   36.126      2.160       R0
+``u_bank0_lo``  55.296      2.160       MY
+``u_bank0_hi``  73.008      2.160       R0
+``u_bank1_lo``  55.296      45.360      MY
+``u_bank1_hi``  73.008      45.360      R0
+==============  ==========  ==========  ===========
+
+18.4 Pins
+---------
+
+Every signal pin stays on its release 1.0 edge, and the pins keep release
+1.0's order along each edge. The height is unchanged, so the west and east
+pins stand at release 1.0's positions, taken from a pin table generated from
+release 1.0's final layout. The east pins move with the east die edge, by
+-35.316 um. The north pins keep the table's order within their two groups.
+Each pin's place within release 1.0's stretch is carried over in proportion
+to the derivative's stretch and centred on an M5 track, and no two pins stand
+closer than the closest pair of the table (0.096 um). The ring pins take the
+stretch over the coefficient block (7.722 to 52.866 um), and the core's clock,
+reset, test and scan pins the stretch from the record block's east bound to
+the core's east edge (81.378 to 126.576 um).
+
+The floorplan check compares the order of the pins on each edge with release
+1.0's abstract, and the west and east pins' layers and rectangles with
+release 1.0's exactly, the east ones measured from the east die edge. The
+footprint check does not apply, since the footprint is new.
+
+18.5 Power grid and bumps
+-------------------------
+
+The grid keeps the layers, pitches and strap widths of section 12.1, with the
+straps placed from the new outline. The bumps assumed over the block stay
+those of section 12.2, at (20 + 40i, 20 + 40j) um from the die origin for VDD
+and (40 + 40i, 40 + 40j) um for VSS, each 16 um pad wholly inside the die. The
+narrower die holds six VDD pads (x = 20, 60 and 100 um) in place of eight,
+and the same six VSS pads (x = 40, 80 and 120 um). The VSS pads at x = 120 um
+span 112 to 128 um on a die 128.736 um wide, and their outer strap ends at
+126.508 um, inside the core's east edge at 126.576 um. The same power flows
+through 21.5% less area, so the drop was expected to rise from release 1.0's
+0.79% and 1.19% to near 1.0% and 1.5%, inside the 2% limit. The measured drop
+is in the runs record.
+
+18.6 Targets
+------------
+
+Every target of release 1.0 holds unchanged for the derivative: the 941 ps
+core clock at SS 0.63 V 100 C with 5% OCV and 28 and 8 ps of uncertainty,
+hold at FF and SS, both modes, the port budgets, the Vt mix, the static drop
+with 4 and 9 mW macros, M1 to M7 for signals, a constant latency of at most
+11 cycles, 512 cycles per 512-word segment on the final netlist and at most
+40,000 cells. The outline goals below replace release 1.0's.
+
+===================  =========================================================
+Goal                 Limit
+===================  =========================================================
+Die area             At most 12,400 um2 (locked)
+Core height          At most 88.020 um (locked)
+Die height           At most 92.340 um (locked), so the column keeps its pitch
+Core width           At most 124.416 um, the frozen outline
+===================  =========================================================
+
+The floorplan check holds the placed design to the frozen outline and macro
+origins, to a core at least 124.416 um wide, to a utilization of 64 to 74%
+and an aspect ratio of 1.35 to 1.55, to channels of at least 9 um, to the
+macro orientations above with each pair facing its channel, and to the pin
+rules of section 18.4.

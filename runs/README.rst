@@ -41,6 +41,13 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 16     c3e46b5  release 1.2, 941 ps  +61.5       0      +11.9     0         0          3,404
 16     c3e46b5  release 1.2, 666 ps  +22.2       0      +12.3     0         0          3,460
 16     c3e46b5  release 1.2, ECO 1   +61.5       0      +10.9     0         0          3,453
+17     a2245ac  compact, pass A,     +50.2       0      n/a       n/a       n/a        3,326
+                placement
+17     a2245ac  compact, pass B,     +55.3       0      +11.1     0         0          3,413
+                sign-off (open:
+                record)
+17     a2245ac  compact, pass C,     +57.1       0      +13.1     0         0          3,440
+                sign-off, passed
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -70,6 +77,13 @@ Run 15 is functional ECO 1 (``ECO=1``), a stage on release 1.0's final
 database of run 08. Its overflow column is that of the incremental global
 route of the touched nets. Run 16 signed off release 1.0, the grade and
 ECO 1 from one clean checkout, each to the final DEF of its own run.
+
+Run 17 is the compact derivative (``OUTLINE=compact``), a new layout of ECO
+1's RTL in a narrower outline. Pass A lost the input strip's rows to the
+power grid stage, pass B placed at a density of 0.68 and passed every check
+but the missing record, and pass C placed at 0.65 and is the signed-off
+layout. Pass A's figures are the placement stage's own. Pass A and B ran
+before the commit named, with the outline and density that the record gives.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -12,7 +12,9 @@ ASAP7 macro `feldspar_fti`, with six SRAM macros, and placed four times in the
 ASIC. A second speed grade runs the same footprint at 666 ps (6.0 GS/s) for a
 second instrument of the family. Release 1.2 adds functional ECO 1 to the
 941 ps part, a count of segments with saturated samples, made on release
-1.0's routed layout.
+1.0's routed layout. Release 1.3 adds the compact derivative: ECO 1's
+function at 941 ps, laid out anew in a die 21.5% smaller at the same height
+for a cost-reduced four-channel ASIC.
 
 ![Layout of feldspar_fti: coefficient macros, record macros and the interpolator, west to east](doc/layout.png)
 
@@ -25,29 +27,36 @@ The table gives the specification's targets for each design against the
 figures of its sign-off run: release 1.0 (941 ps) from run 08 at commit
 45ce724, the 1.5 GHz grade (666 ps) from run 13 at commit 6fdde30, and
 functional ECO 1 (941 ps, release 1.0's limits) from run 15 at commit aeb8d8d,
-all in `runs/`. Run 14 repeated the first two from a clean checkout of release
-1.1, and run 16 all three from a clean checkout of release 1.2. ECO 1's targets are release 1.0's, and its own goals are the last four
-rows.
+and the compact derivative (941 ps, its own outline goals) from run 17 at
+commit a2245ac, all in `runs/`. Run 14 repeated the first two from a clean
+checkout of release 1.1, and run 16 the first three from a clean checkout of
+release 1.2. ECO 1's and the derivative's targets are release 1.0's but for
+the rows marked as their own.
 
-| Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Source |
-|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | setup +61.5 ps | sign-off `slack` |
-| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | +10.9 ps (FF), +31.1 ps (SS) | sign-off `slack` |
-| Throughput | 512 cycles per 512-word segment | 512 | 512 cycles per 512-word segment | 512, also on the final netlist | 512, also on the final netlist | bench, `FIGURE segment_cycles` |
-| Latency, first word read to first output | constant, at most 11 cycles | 10 | constant, at most 11 cycles | 11 | 10 | bench, `FIGURE latency_cycles` |
-| Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | same | bit-exact, 11 runs, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | sign-off `bench`, `gatesim` |
-| Minimum core reset | 40 cycles | applied by the bench | at least 30 ns plus 4 cycles, 56 cycles | the bench applies 40, below the minimum | applied by the bench | specification, sections 8 and 16.6 |
-| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | SLVT 0.1%, LVT 1.1%, RVT 98.8% | `checks/vt_report.py` |
-| Outline and footprint | die at most 15,148.6 um2, frozen | 159.732 x 88.020 um core, die 15,148.6 um2 | release 1.0's die, macros and pins | equal LEF abstract, all 239 pins | equal LEF abstract, all 239 pins | sign-off `goals`, floorplan and footprint checks |
-| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | sign-off `ir` |
-| Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | sign-off `size` |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | sign-off `drc`, `lvs` |
-| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | sign-off `power` |
-| ECO: release 1.0's ports, pins, pin order, outline, placement and clock tree | | | | | unchanged but the 56 new flops on the tree | sign-off `frozen` |
-| ECO: start cells moved | | | | | 0 of at most 0 | sign-off `goals` |
-| ECO: cells added | | | | | 374 of at most 500 | sign-off `goals` |
-| ECO: cells removed | | | | | 0 of at most 50 | sign-off `goals` |
+| Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Compact derivative, measured | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | setup +61.5 ps | setup +57.1 ps | sign-off `slack` |
+| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | +10.9 ps (FF), +31.1 ps (SS) | +10.5 ps (FF), +37.1 ps (SS) | sign-off `slack` |
+| Throughput | 512 cycles per 512-word segment | 512 | 512 cycles per 512-word segment | 512, also on the final netlist | 512, also on the final netlist | 512, also on the final netlist | bench, `FIGURE segment_cycles` |
+| Latency, first word read to first output | constant, at most 11 cycles | 10 | constant, at most 11 cycles | 11 | 10 | 10 | bench, `FIGURE latency_cycles` |
+| Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | same | bit-exact, 11 runs, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | sign-off `bench`, `gatesim` |
+| Minimum core reset | 40 cycles | applied by the bench | at least 30 ns plus 4 cycles, 56 cycles | the bench applies 40, below the minimum | applied by the bench | applied by the bench | specification, sections 8 and 16.6 |
+| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | SLVT 0.1%, LVT 1.1%, RVT 98.8% | SLVT 0.1%, LVT 1.1%, RVT 98.7% | `checks/vt_report.py` |
+| Outline and footprint | die at most 15,148.6 um2, frozen | 159.732 x 88.020 um core, die 15,148.6 um2 | release 1.0's die, macros and pins | equal LEF abstract, all 239 pins | equal LEF abstract, all 239 pins | own goals below | sign-off `goals`, floorplan and footprint checks |
+| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | VDD 0.92%, VSS 1.50% (estimate) | sign-off `ir` |
+| Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | 20,485 placed cells | sign-off `size` |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | sign-off `drc`, `lvs` |
+| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | 61.6 mW (estimate) | sign-off `power` |
+| ECO: release 1.0's ports, pins, pin order, outline, placement and clock tree | | | | | unchanged but the 56 new flops on the tree | | sign-off `frozen` |
+| ECO: start cells moved | | | | | 0 of at most 0 | | sign-off `goals` |
+| ECO: cells added | | | | | 374 of at most 500 | | sign-off `goals` |
+| ECO: cells removed | | | | | 0 of at most 50 | | sign-off `goals` |
+| Derivative: die area | | | | | | 11,887.5 um2 of at most 12,400 | sign-off `goals` |
+| Derivative: core and die height | | | | | | 88.020 and 92.340 um, at most 88.02 and 92.34 | sign-off `goals` |
+| Derivative: core width, frozen at its first full pass | | | | | | 124.416 um, at least 124.416 and at most 124.416 | sign-off `goals`, floorplan check |
+| Derivative: release 1.0's ports and pin order on each edge, west and east pins at release 1.0's places | | | | | | equal, 237 signal pins | sign-off `frozen`, pin check |
+| Derivative: aspect ratio about 1.45 | | | | | | 1.41 | floorplan check |
 
 Power and static drop rest on the SRAMs' typical-only views and the
 specification's macro power, so they are estimates. The first plan estimated
@@ -85,6 +94,15 @@ of runs 08, 13 and 15, and `make signoff` and the release bars passed for all
 three there (run 16). `make ci`, which covers release 1.0, the grade and ECO 1
 through their early sign-off runs, passed in a fresh clone with an empty HOME
 in 13.5 minutes.
+
+The compact derivative (release 1.3) is signed off: `make signoff
+OUTLINE=compact` ended in SIGNOFF PASS with every own check passing, among
+them the floorplan check with the derivative's limits and the pin check
+against release 1.0's abstract (run 17). Its outline was derived from the
+cell area of release 1.0's and ECO 1's final layouts and is frozen since its
+first full pass: core 124.416 x 88.020 um, die 11,887.5 um2. Release 1.0,
+the grade and ECO 1 rebuild to the final DEFs of runs 08, 13 and 15 with the
+scripts of release 1.3.
 
 Known weaknesses and open points:
 
@@ -147,6 +165,24 @@ Of ECO 1 in particular:
   yet copied, as for the error flags of release 1.0.
 - The chains grew, so the top must generate its scan patterns again from the
   ECO's netlist (integration notes, section 10).
+
+Of the compact derivative in particular:
+
+- The regions were sized for a local density of at most 65%, and placement
+  targets 65%, but the unroller ends at 65.9% after the clock tree and
+  repair. No check holds the final layout to the limit (run 17).
+- The core is at its least width of 124.416 um, which the VSS pads at
+  x = 120 um set, so the aspect ratio is 1.41 against the derivative's own
+  target of about 1.45, and utilization at the floorplan is 69.6% against
+  about 67% planned.
+- The derivative's fresh synthesis drops seven bits of
+  `u_unroller.first_word` that ECO 1's keeps by list; the sign-off
+  equivalence and RTL checks pass on it.
+- The derivative's mutants and coverage are ECO 1's, because its RTL and
+  bench are the same, and CI runs only its flow, floorplan checks and early
+  sign-off run.
+- The footprint is new, so the top takes a new LEF, and the derivative is
+  not a drop-in for release 1.0 or ECO 1 (integration notes, section 11).
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
 needed. Flat timing across a hierarchy does not apply, because the block is
@@ -215,6 +251,36 @@ sits in the channel between the coefficient macros, beside the ring and
 snapshot registers, and along the east side of the datapath, beside the
 output stage.
 
+## Release 1.3
+
+Release 1.3 carries release 1.0, the 1.5 GHz grade and ECO 1, all unchanged,
+and the compact derivative (specification, section 18): ECO 1's RTL laid out
+anew at 941 ps in a core of 124.416 x 88.020 um, for a cost-reduced
+four-channel ASIC whose channel column keeps release 1.0's pitch. Its outline
+is derived in `outlines/compact/` by `flow/region_area.tcl` and
+`flow/derive_outline.py` (`make OUTLINE=compact outline-derive`), and its west
+and east pins stand at release 1.0's places and its north pins in release
+1.0's order.
+
+| View | Compact derivative |
+|---|---|
+| GDS | `build/compact/be/views/feldspar_fti.gds` |
+| LEF abstract | `build/compact/be/views/feldspar_fti.lef` |
+| Liberty, SS, TT and FF | `build/compact/be/views/feldspar_fti_{ss,tt,ff}.lib` |
+| Netlist | `build/compact/be/views/feldspar_fti.v` |
+| SPEF, SS, TT and FF | `build/compact/be/views/feldspar_fti_{ss,tt,ff}.spef` |
+| SDC, func and shift modes | `build/compact/be/views/feldspar_fti_{func,shift}.sdc` |
+| Worst paths | `build/compact/be/views/{units,unit_paths,classes}.txt` |
+| Vt report | `build/compact/checks/vt_report.txt` |
+| Make target | `make views OUTLINE=compact`, `make check-vt-final OUTLINE=compact` |
+| Sign-off | `make signoff OUTLINE=compact`: SIGNOFF PASS |
+
+![The compact derivative: the same macros and regions in a die 35.3 um narrower](doc/layout_compact.png)
+
+The picture shows the derivative's final layout (run 17), drawn by
+`flow/picture.tcl` (`make picture OUTLINE=compact`). It is drawn 640 pixels
+wide like release 1.0's, so its scale is 1.27 times larger.
+
 ## Using the repository
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -225,13 +291,14 @@ holds their own options lives in `tools/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command and what CI runs, for release 1.0, then for the 1.5 GHz grade and for ECO 1: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run; for ECO 1 the flow step is the proofs of the ECO netlist and the ECO stage on release 1.0's rebuilt layout, and the floorplan check and early run take the ECO's database |
+| `make ci` | The test command and what CI runs, for release 1.0, then for the 1.5 GHz grade, for ECO 1 and for the compact derivative: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run; for ECO 1 the flow step is the proofs of the ECO netlist and the ECO stage on release 1.0's rebuilt layout, and the floorplan check and early run take the ECO's database; for the derivative only the flow, the floorplan and pin checks and the early run, since its RTL and bench are ECO 1's |
 | `make` | The whole flow from RTL to the hand-off views |
 | `make signoff` | The whole flow, the sign-off command on every check, and the project's own checks |
 | `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode, in `build/be/views` |
 | `GRADE=1500` | Added to any target, builds the 1.5 GHz grade in `build/g1500`, from a copy of the RTL with `grades/1500/rtl.patch` applied |
 | `make check-footprint GRADE=1500` | Compares the grade's LEF abstract with release 1.0's |
 | `ECO=1` | Added to any target, builds functional ECO 1 in `build/eco1`: the patched RTL and bench, the ECO synthesis, the netlist change (`make eco-proofs ECO=1` proves it), the ECO stage on release 1.0's final database (`make eco1 ECO=1`), views and checks |
+| `OUTLINE=compact` | Added to any target, builds the compact derivative in `build/compact` from ECO 1's patched RTL and bench, with its own outline, through every stage, views and checks; `make check-floorplan OUTLINE=compact` also runs the pin check against release 1.0's abstract |
 
 Stages rerun only when the content of their inputs changes. `build/` holds all
 results and is never committed.
