@@ -48,6 +48,11 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
                 record)
 17     a2245ac  compact, pass C,     +57.1       0      +13.1     0         0          3,440
                 sign-off, passed
+18     12ace50  release 1.3, 941 ps  +61.5       0      +11.9     0         0          3,404
+18     12ace50  release 1.3, 666 ps  +22.2       0      +12.3     0         0          3,460
+18     12ace50  release 1.3, ECO 1   +61.5       0      +10.9     0         0          3,453
+18     12ace50  release 1.3,         +57.1       0      +13.1     0         0          3,440
+                compact
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -84,6 +89,9 @@ power grid stage, pass B placed at a density of 0.68 and passed every check
 but the missing record, and pass C placed at 0.65 and is the signed-off
 layout. Pass A's figures are the placement stage's own. Pass A and B ran
 before the commit named, with the outline and density that the record gives.
+
+Run 18 signed off all four designs from one clean checkout, each to the
+final DEF of its own run.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares
