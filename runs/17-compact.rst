@@ -84,16 +84,16 @@ pass are frozen. Local density by region is listed below, for release 1.0's
 final layout in its own regions and for the derivative at its first placement
 and at the end.
 
-=================  =====================  ==========================  ========================
-Region             Release 1.0, final     Derivative, first placement  Derivative, final
-=================  =====================  ==========================  ========================
-Input strip        10.4%                  26.9%                       30.3%
-Coefficient block  40.9%                  58.5%                       64.5%
-Record block       32.0%                  57.2%                       58.1%
-Unroller           52.7%                  65.1%                       65.9%
-Interpolator       42.9%                  59.1%                       60.2%
-All rows           38.2%                  57.3%                       59.3%
-=================  =====================  ==========================  ========================
+=================  =====================  ============================  ========================
+Region             Release 1.0, final     Derivative, first placement   Derivative, final
+=================  =====================  ============================  ========================
+Input strip        10.4%                  26.9%                         30.3%
+Coefficient block  40.9%                  58.5%                         64.5%
+Record block       32.0%                  57.2%                         58.1%
+Unroller           52.7%                  65.1%                         65.9%
+Interpolator       42.9%                  59.1%                         60.2%
+All rows           38.2%                  57.3%                         59.3%
+=================  =====================  ============================  ========================
 
 The unroller ends 0.9 points over 65%, from clock buffers and repair added
 after placement, with setup slack to spare on every path through it.
