@@ -42,10 +42,12 @@ PIN_TABLE_EDGES := west east
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# The regions were sized for a local density of at most 65%, so the global
-# placement target is 0.65. At 0.68 the placer packed the unroller to 68.7%
-# while the record block stayed under 50% (run 17).
-PLACE_DENSITY := 0.65
+# The regions were sized for a local density of at most 65%. At a global
+# placement target of 0.68 the placer packed the unroller to 68.7% while the
+# record block stayed under 50%, and at 0.65 the clock tree and repair took
+# the unroller from 65.1% to 65.9%. A target of 0.64 leaves them that point
+# (run 17).
+PLACE_DENSITY := 0.64
 
 # ------------------------------------------------------------------------------
 # Checks
