@@ -40,3 +40,15 @@ outline-derive:
 	python3 $(FLOW_SCRIPTS)/pin_table.py $(RELEASE_FINAL).def \
 	    --source "release 1.0 (final DEF $$(sha256sum $(RELEASE_FINAL).def | cut -c1-8))" \
 	    --out $(PIN_TABLE)
+
+# ------------------------------------------------------------------------------
+# Release 1.0's layout as reference
+# ------------------------------------------------------------------------------
+# The sign-off compares the ports and the pin order with release 1.0's final
+# DEF, and the pin check reads release 1.0's abstract, so both are built
+# first, by release 1.0's own rules.
+.PHONY: release-reference
+release-reference:
+	$(MAKE) --no-print-directory OUTLINE= GRADE= ECO= KEEP_REGISTERS= build/be/views/feldspar_fti.v
+
+signoff: release-reference
