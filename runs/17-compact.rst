@@ -8,12 +8,13 @@ Run 17: the compact derivative signed off at 941 ps
 =========================================================
 
 The compact derivative (specification, section 18) lays ECO 1's RTL out anew
-in a core of 124.416 x 88.020 um. Three passes decided its outline and
+in a core of 124.416 x 88.020 um. Four passes decided its outline and
 placement density. All were built by ``make OUTLINE=compact`` on 8 threads,
-and the last is the signed-off layout (final DEF 56c61792). The figures of
-that pass come from the sign-off run with ``--record`` and ``make checks
-OUTLINE=compact`` at commit a2245ac, whose flow files are those of the
-release.
+and the last is the signed-off layout (final DEF c1955e21). Pass C was signed
+off first (final DEF 56c61792), and pass D changed only the placement density
+after it. The figures of pass D come from the sign-off run with ``--record``
+and ``make checks OUTLINE=compact`` on the files of the commit that records
+it.
 
 Synthesis
 =========
@@ -75,28 +76,42 @@ for lets the bins of the datapath exceed it.
 Pass C: placement density 0.65
 ------------------------------
 
-The placement density is now the 65% of the derivation. The first placement
-met +31.4 ps at SS (worst ``u_interp.g_lane[0].u_lane.total[22]``), global
-route had no overflow and met +152.0 ps, with its tightest area over
+The placement density was then the 65% of the derivation. The first
+placement met +31.4 ps at SS (worst ``u_interp.g_lane[0].u_lane.total[22]``),
+global route had no overflow and met +152.0 ps, with its tightest area over
 ``u_bank1_hi``, 4.5 um from its pin edge (115%, 0.6% of the die above 100%),
-and detailed routing left no marker. The outline, region bounds and macro origins of this
-pass are frozen. Local density by region is listed below, for release 1.0's
-final layout in its own regions and for the derivative at its first placement
-and at the end.
+and detailed routing left no marker. This first full pass froze the outline,
+the region bounds and the macro origins. It signed off on every check, at
+setup +57.1 ps, hold +10.5 ps and a drop of 0.92% and 1.50%. But the unroller
+stood at 65.1% at placement and 65.9% at the end, since the clock tree and
+the repair add about one point after placement.
 
-=================  =====================  ============================  ========================
-Region             Release 1.0, final     Derivative, first placement   Derivative, final
-=================  =====================  ============================  ========================
-Input strip        10.4%                  26.9%                         30.3%
-Coefficient block  40.9%                  58.5%                         64.5%
-Record block       32.0%                  57.2%                         58.1%
-Unroller           52.7%                  65.1%                         65.9%
-Interpolator       42.9%                  59.1%                         60.2%
-All rows           38.2%                  57.3%                         59.3%
-=================  =====================  ============================  ========================
+Pass D: placement density 0.64
+------------------------------
 
-The unroller ends 0.9 points over 65%, from clock buffers and repair added
-after placement, with setup slack to spare on every path through it.
+The placement density is now 0.64, which leaves that point to the tree and
+the repair. Nothing else changed. The first placement met +62.5 ps at SS,
+global route had no overflow (5,597 tracks over on its first routes) and met
++176.3 ps, with its tightest area at ``u_bank0_hi``'s pin edge (114%, 0.6% of
+the die above 100%), and detailed routing left no marker. The global route's
+wire length rose from 189,595 um in pass C to 193,948 um. Local density by
+region is listed below, for release 1.0's final layout in its own regions and
+for pass C and pass D.
+
+=================  ===========  ==========  ==========  ==========  ==========
+Region             Release 1.0  Pass C,     Pass C,     Pass D,     Pass D,
+                   final        placement   final       placement   final
+=================  ===========  ==========  ==========  ==========  ==========
+Input strip        10.4%        26.9%       30.3%       31.2%       35.0%
+Coefficient block  40.9%        58.5%       64.5%       56.5%       61.8%
+Record block       32.0%        57.2%       58.1%       59.4%       60.8%
+Unroller           52.7%        65.1%       65.9%       62.8%       63.7%
+Interpolator       42.9%        59.1%       60.2%       59.3%       60.7%
+All rows           38.2%        57.3%       59.3%       57.3%       59.5%
+=================  ===========  ==========  ==========  ==========  ==========
+
+Every region now stays under 65% to the end. A trial at 0.63 left placement
+at -5.6 ps and added 6% of wire length at global route, so 0.64 is kept.
 
 Early sign-off
 --------------
@@ -119,21 +134,21 @@ Closure
 =======
 
 Timing closed without a violation at any stage, so the timing ECO stage
-changed nothing, and Vt recovery swapped 270 cells to RVT (10 swaps undone),
+changed nothing, and Vt recovery swapped 460 cells to RVT (18 swaps undone),
 keeping 47 ps of setup slack in the flow's timing. The Vt shares before and
 after recovery are listed below beside release 1.0's.
 
 ================================  ======================  ======================
 Figure                            Release 1.0             Derivative
 ================================  ======================  ======================
-SLVT before, cells, count, area   65, 0.3%, 0.5%          65, 0.3%, 0.5%
-LVT before                        954, 4.7%, 3.7%         462, 2.3%, 1.8%
-RVT before                        19,352, 95.0%, 95.8%    19,958, 97.4%, 97.7%
-SLVT after                        23, 0.1%, 0.4%          26, 0.1%, 0.4%
-LVT after                         208, 1.0%, 1.2%         231, 1.1%, 1.2%
-RVT after                         20,140, 98.9%, 98.5%    20,228, 98.7%, 98.5%
-Setup WNS at SS, before (ps)      +195.8                  +167.0
-Cell leakage at SS, after (uW)    44.6                    45.3
+SLVT before, cells, count, area   65, 0.3%, 0.5%          224, 1.1%, 0.8%
+LVT before                        954, 4.7%, 3.7%         501, 2.4%, 2.1%
+RVT before                        19,352, 95.0%, 95.8%    19,884, 96.5%, 97.1%
+SLVT after                        23, 0.1%, 0.4%          33, 0.2%, 0.3%
+LVT after                         208, 1.0%, 1.2%         232, 1.1%, 1.3%
+RVT after                         20,140, 98.9%, 98.5%    20,344, 98.7%, 98.4%
+Setup WNS at SS, before (ps)      +195.8                  +180.6
+Cell leakage at SS, after (uW)    44.6                    45.7
 ================================  ======================  ======================
 
 Sign-off
@@ -144,15 +159,15 @@ Sign-off
    PASS  frozen       2 of 2 items passed
    PASS  slack        36 of 36 items passed
    PASS  ir           2 of 2 items passed
-           drop/VDD 0.92086 % (at most 2), 6.45 mV at u_record_store.u_bank1_hi.u_macro (77.188, 66.528)
-           drop/VSS 1.4987 % (at most 2), 10.5 mV at hold2161 (2.7, 69.12)
+           drop/VDD 0.92786 % (at most 2), 6.49 mV at clkbuf_macro_4 (73.332, 88.83)
+           drop/VSS 1.5316 % (at most 2), 10.7 mV at hold2194 (2.403, 69.66)
    PASS  bench        16 of 16 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  goals        6 of 6 items passed
    figures: bench_segment_cycles=512 bench_latency_cycles=10 synth_cells=18163
-            die_area_um2=11887 core_area_um2=10951 cell_area_um2=3440.1
-            wire_length_um=1.4553e+05 power_mw=61.607 period_ns=0.941
-            setup_slack_ns=0.057054 hold_slack_ns=0.010497
+            die_area_um2=11887 core_area_um2=10951 cell_area_um2=3451.9
+            wire_length_um=1.4885e+05 power_mw=61.727 period_ns=0.941
+            setup_slack_ns=0.056552 hold_slack_ns=0.012383
    SIGNOFF PASS feldspar_fti_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every check passed. ``frozen`` compared the ports and the pin order of each
@@ -177,23 +192,23 @@ Figure                                  Release 1.0         Derivative
 Die (um)                                164.052 x 92.340    128.736 x 92.340
 Die area (um2)                          15,148.6            11,887.5
 Core area (um2)                         14,059.6            10,951.1
-Utilization, final (%)                  54.8                70.6
-Placed cells                            20,371              20,485
-Cell area (um2)                         3,404.2             3,440.1
-Wire length (um)                        142,225             145,528
-Setup WNS, SS, func (ps)                +61.5               +57.1
-Setup WNS, FF, func (ps)                +321.1              +287.5
-Hold WNS, FF, func (ps)                 +11.9               +13.1
-Hold WNS, SS, func (ps)                 +43.3               +37.6
-Setup WNS, SS, shift (ps)               +1,485.1            +1,428.6
-Hold WNS, FF, shift (ps)                +11.9               +10.5
-Hold WNS, SS, shift (ps)                +43.3               +37.1
-Clock skew, sign-off (ps)               25.1                26.3
-Clock insertion at SS, sign-off (ps)    216.1               208.2
-Clock arrival spread of clk at SS,      213.4 to 247.6      208.7 to 240.1
+Utilization, final (%)                  54.8                70.7
+Placed cells                            20,371              20,609
+Cell area (um2)                         3,404.2             3,451.9
+Wire length (um)                        142,225             148,847
+Setup WNS, SS, func (ps)                +61.5               +56.6
+Setup WNS, FF, func (ps)                +321.1              +291.6
+Hold WNS, FF, func (ps)                 +11.9               +12.4
+Hold WNS, SS, func (ps)                 +43.3               +38.3
+Setup WNS, SS, shift (ps)               +1,485.1            +1,471.5
+Hold WNS, FF, shift (ps)                +11.9               +12.4
+Hold WNS, SS, shift (ps)                +43.3               +38.3
+Clock skew, sign-off (ps)               25.1                23.7
+Clock insertion at SS, sign-off (ps)    216.1               210.0
+Clock arrival spread of clk at SS,      213.4 to 247.6      208.8 to 234.5
 own clock report (ps)
-Power at the workload (mW)              61.6                61.6
-Static drop, VDD and VSS                0.79%, 1.19%        0.92%, 1.50%
+Power at the workload (mW)              61.6                61.7
+Static drop, VDD and VSS                0.79%, 1.19%        0.93%, 1.53%
 ======================================  ==================  ==================
 
 Power and drop rest on the SRAMs' typical-only views and the
@@ -207,32 +222,35 @@ paths are tightest, from the views' ``units.txt``.
 =================  ==================  ==================
 Unit               Release 1.0 (ps)    Derivative (ps)
 =================  ==================  ==================
-u_record_writer    +50.3               +47.6
-u_interp           +66.3               +52.1
-u_output_stage     +166.9              +55.2
-ports              +92.7               +55.4
-u_readout_seq      +92.2               +84.9
-u_snapshot_core    +112.1              +96.6
-u_unroller         +119.9              +158.1
+ports              +92.7               +34.9
+u_record_writer    +50.3               +47.9
+u_interp           +66.3               +49.7
+u_output_stage     +166.9              +53.0
+u_snapshot_core    +112.1              +78.8
+u_readout_seq      +92.2               +84.6
+u_unroller         +119.9              +187.0
 =================  ==================  ==================
 
-The ports' worst path moved from ``out_end`` to ``desc_ready``, and the
-output stage lost 111.7 ps of its slack in the narrower datapath. Every unit
-keeps more than the 47 ps that Vt recovery leaves.
+The ports' worst path in the views' timing moved from ``out_end`` to
+``out_start``, at +34.9 ps in the views' session. The sign-off times the same
+output at +61.7 ps (from ``u_core_reset_sync.stable``), with the output delay
+referred to a register's clock pin in its effective SDC. The difference was
+not traced further. The output stage lost 113.9 ps of its slack in the
+narrower datapath.
 
 DRC
 ===
 
 Each sign-off run's DRC judges 36 of the die's 130 windows. Three draws on
-the final layout had no judged marker, listed below with the markers in the
+pass D's final layout had no judged marker (nor had three on pass C's), listed below with the markers in the
 16 rules that stock blocks also break, which are not judged.
 
 =========================================  =============  ==============
 Draw                                       Judged         Stock markers
 =========================================  =============  ==============
-Default, in the sign-off run               0              30,441
-``--only drc --seed 2``                    0              32,109
-``--only drc --seed 3``                    0              30,386
+Default, in the sign-off run               0              30,288
+``--only drc --seed 2``                    0              31,910
+``--only drc --seed 3``                    0              29,966
 =========================================  =============  ==============
 
 The draws can overlap, so together they cover only a sample of the die.

@@ -12,7 +12,7 @@ were rebuilt and signed off from a clean checkout of commit 12ace50, with an
 empty build folder and 8 threads. Release 1.0 ran first, the grade and the
 derivative then side by side, and ECO 1 last, since it and the derivative's
 pin check start from release 1.0's layout. The commits after 12ace50 add only
-this record and the README's figures.
+this record, the README's figures and a table fix in run 17.
 
 Each final DEF equals that of its sign-off run.
 

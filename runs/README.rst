@@ -48,6 +48,8 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
                 record)
 17     a2245ac  compact, pass C,     +57.1       0      +13.1     0         0          3,440
                 sign-off, passed
+17     13e6352  compact, pass D,     +56.6       0      +12.4     0         0          3,452
+                sign-off, passed
 18     12ace50  release 1.3, 941 ps  +61.5       0      +11.9     0         0          3,404
 18     12ace50  release 1.3, 666 ps  +22.2       0      +12.3     0         0          3,460
 18     12ace50  release 1.3, ECO 1   +61.5       0      +10.9     0         0          3,453
@@ -86,9 +88,11 @@ ECO 1 from one clean checkout, each to the final DEF of its own run.
 Run 17 is the compact derivative (``OUTLINE=compact``), a new layout of ECO
 1's RTL in a narrower outline. Pass A lost the input strip's rows to the
 power grid stage, pass B placed at a density of 0.68 and passed every check
-but the missing record, and pass C placed at 0.65 and is the signed-off
-layout. Pass A's figures are the placement stage's own. Pass A and B ran
-before the commit named, with the outline and density that the record gives.
+but the missing record, pass C placed at 0.65 and signed off with the
+unroller over its density limit, and pass D placed at 0.64 and is the
+signed-off layout. Pass A's figures are the placement stage's own. Pass A and
+B ran before the commit named, with the outline and density that the record
+gives.
 
 Run 18 signed off all four designs from one clean checkout, each to the
 final DEF of its own run.

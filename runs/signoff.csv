@@ -31,19 +31,19 @@ feldspar_fti_1500,timed_endpoints,19057
 feldspar_fti_1500,wire_length_um,141850
 feldspar_fti_compact,bench_latency_cycles,10
 feldspar_fti_compact,bench_segment_cycles,512
-feldspar_fti_compact,cell_area_um2,3440.11
+feldspar_fti_compact,cell_area_um2,3451.95
 feldspar_fti_compact,core_area_um2,10951.1
 feldspar_fti_compact,die_area_um2,11887.5
 feldspar_fti_compact,excepted_endpoints,1456
 feldspar_fti_compact,exceptions,18
-feldspar_fti_compact,hold_slack_ns,0.010497
+feldspar_fti_compact,hold_slack_ns,0.012383
 feldspar_fti_compact,max_delays_ns,10.941
 feldspar_fti_compact,period_ns,0.941
-feldspar_fti_compact,power_mw,61.607
-feldspar_fti_compact,setup_slack_ns,0.057054
+feldspar_fti_compact,power_mw,61.7272
+feldspar_fti_compact,setup_slack_ns,0.056552
 feldspar_fti_compact,synth_cells,18163
 feldspar_fti_compact,timed_endpoints,18833
-feldspar_fti_compact,wire_length_um,145528
+feldspar_fti_compact,wire_length_um,148847
 feldspar_fti_eco1,bench_latency_cycles,10
 feldspar_fti_eco1,bench_segment_cycles,512
 feldspar_fti_eco1,cell_area_um2,3452.5

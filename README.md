@@ -28,26 +28,26 @@ figures of its sign-off run: release 1.0 (941 ps) from run 08 at commit
 45ce724, the 1.5 GHz grade (666 ps) from run 13 at commit 6fdde30, and
 functional ECO 1 (941 ps, release 1.0's limits) from run 15 at commit aeb8d8d,
 and the compact derivative (941 ps, its own outline goals) from run 17 at
-commit a2245ac, all in `runs/`. Run 14 repeated the first two from a clean
+commit 13e6352, all in `runs/`. Run 14 repeated the first two from a clean
 checkout of release 1.1, run 16 the first three from a clean checkout of
 release 1.2, and run 18 all four from a clean checkout of release 1.3. ECO 1's and the derivative's targets are release 1.0's but for
 the rows marked as their own.
 
 | Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Compact derivative, measured | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | setup +61.5 ps | setup +57.1 ps | sign-off `slack` |
-| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | +10.9 ps (FF), +31.1 ps (SS) | +10.5 ps (FF), +37.1 ps (SS) | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 941 ps | setup +61.5 ps | 666 ps | setup +22.2 ps | setup +61.5 ps | setup +56.6 ps | sign-off `slack` |
+| Hold at FF and SS | met | +11.9 ps (FF), +43.3 ps (SS) | met | +12.3 ps (FF), +39.1 ps (SS) | +10.9 ps (FF), +31.1 ps (SS) | +12.4 ps (FF), +38.3 ps (SS) | sign-off `slack` |
 | Throughput | 512 cycles per 512-word segment | 512 | 512 cycles per 512-word segment | 512, also on the final netlist | 512, also on the final netlist | 512, also on the final netlist | bench, `FIGURE segment_cycles` |
 | Latency, first word read to first output | constant, at most 11 cycles | 10 | constant, at most 11 cycles | 11 | 10 | 10 | bench, `FIGURE latency_cycles` |
 | Arithmetic | bit-exact against the reference model | bit-exact, 11 runs, RTL and netlists | same | bit-exact, 11 runs, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | bit-exact, 12 runs with the saturation run, RTL and netlists | sign-off `bench`, `gatesim` |
 | Minimum core reset | 40 cycles | applied by the bench | at least 30 ns plus 4 cycles, 56 cycles | the bench applies 40, below the minimum | applied by the bench | applied by the bench | specification, sections 8 and 16.6 |
-| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | SLVT 0.1%, LVT 1.1%, RVT 98.8% | SLVT 0.1%, LVT 1.1%, RVT 98.7% | `checks/vt_report.py` |
+| Vt mix by cell count | SLVT at most 35%, RVT at least 30% | SLVT 0.1%, LVT 1.0%, RVT 98.9% | same | SLVT 1.3%, LVT 3.4%, RVT 95.4% | SLVT 0.1%, LVT 1.1%, RVT 98.8% | SLVT 0.2%, LVT 1.1%, RVT 98.7% | `checks/vt_report.py` |
 | Outline and footprint | die at most 15,148.6 um2, frozen | 159.732 x 88.020 um core, die 15,148.6 um2 | release 1.0's die, macros and pins | equal LEF abstract, all 239 pins | equal LEF abstract, all 239 pins | own goals below | sign-off `goals`, floorplan and footprint checks |
-| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | VDD 0.92%, VSS 1.50% (estimate) | sign-off `ir` |
+| Static IR drop per rail | at most 2% (4 and 9 mW macros) | VDD 0.79%, VSS 1.19% (estimate) | at most 2% (5.7 and 12.8 mW macros) | VDD 1.11%, VSS 1.68% (estimate) | VDD 0.79%, VSS 1.19% (estimate) | VDD 0.93%, VSS 1.53% (estimate) | sign-off `ir` |
 | Signal layers | M1 to M7 | M2 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | 20,485 placed cells | sign-off `size` |
+| Size | at most 40,000 cells | 20,371 placed cells | at most 40,000 cells | 20,595 placed cells | 20,745 placed cells | 20,609 placed cells | sign-off `size` |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers in 8 draws, LVS clean | same | 0 judged markers in 5 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | 0 judged markers in 3 draws, LVS clean | sign-off `drc`, `lvs` |
-| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | 61.6 mW (estimate) | sign-off `power` |
+| Power at the workload | none set | 61.6 mW (estimate) | none set | 86.3 mW (estimate) | 61.7 mW (estimate) | 61.7 mW (estimate) | sign-off `power` |
 | ECO: release 1.0's ports, pins, pin order, outline, placement and clock tree | | | | | unchanged but the 56 new flops on the tree | | sign-off `frozen` |
 | ECO: start cells moved | | | | | 0 of at most 0 | | sign-off `goals` |
 | ECO: cells added | | | | | 374 of at most 500 | | sign-off `goals` |
@@ -170,9 +170,10 @@ Of ECO 1 in particular:
 
 Of the compact derivative in particular:
 
-- The regions were sized for a local density of at most 65%, and placement
-  targets 65%, but the unroller ends at 65.9% after the clock tree and
-  repair. No check holds the final layout to the limit (run 17).
+- The regions were sized for a local density of at most 65%, and every
+  region ends below it (63.7% at most) because placement targets 64% and
+  leaves a point to the clock tree and repair. No check holds the final
+  layout to the limit, which was measured by script (run 17).
 - The core is at its least width of 124.416 um, which the VSS pads at
   x = 120 um set, so the aspect ratio is 1.41 against the derivative's own
   target of about 1.45, and utilization at the floorplan is 69.6% against
