@@ -54,7 +54,9 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 18     12ace50  release 1.3, 666 ps  +22.2       0      +12.3     0         0          3,460
 18     12ace50  release 1.3, ECO 1   +61.5       0      +10.9     0         0          3,453
 18     12ace50  release 1.3,         +57.1       0      +13.1     0         0          3,440
-                compact
+                compact, pass C
+18     48d053d  release 1.3,         +56.6       0      +12.4     0         0          3,452
+                compact, pass D
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -94,8 +96,8 @@ signed-off layout. Pass A's figures are the placement stage's own. Pass A and
 B ran before the commit named, with the outline and density that the record
 gives.
 
-Run 18 signed off all four designs from one clean checkout, each to the
-final DEF of its own run.
+Run 18 signed off all four designs from clean checkouts, each to the final
+DEF of its own run, the derivative at pass C and again at pass D.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -30,7 +30,7 @@ functional ECO 1 (941 ps, release 1.0's limits) from run 15 at commit aeb8d8d,
 and the compact derivative (941 ps, its own outline goals) from run 17 at
 commit 13e6352, all in `runs/`. Run 14 repeated the first two from a clean
 checkout of release 1.1, run 16 the first three from a clean checkout of
-release 1.2, and run 18 all four from a clean checkout of release 1.3. ECO 1's and the derivative's targets are release 1.0's but for
+release 1.2, and run 18 all four from clean checkouts of release 1.3. ECO 1's and the derivative's targets are release 1.0's but for
 the rows marked as their own.
 
 | Target | Release 1.0, 941 ps | Measured | 1.5 GHz grade, 666 ps | Measured | ECO 1, measured | Compact derivative, measured | Source |
@@ -101,10 +101,14 @@ them the floorplan check with the derivative's limits and the pin check
 against release 1.0's abstract (run 17). Its outline was derived from the
 cell area of release 1.0's and ECO 1's final layouts and is frozen since its
 first full pass: core 124.416 x 88.020 um, die 11,887.5 um2. A clean
-checkout of commit 12ace50 rebuilt all four designs to the final DEFs of runs
-08, 13, 15 and 17, and `make signoff` and the release bars passed for all four
-there (run 18). `make ci`, which covers all four through their early sign-off
-runs, passed in a fresh clone with an empty HOME in 16 minutes.
+checkout of commit 12ace50 rebuilt release 1.0, the grade and ECO 1 to the
+final DEFs of runs 08, 13 and 15, and `make signoff` and the release bars
+passed for all three there. The derivative's final layout (pass D of run 17,
+at a placement density of 0.64) was rebuilt from an empty build folder at
+commit 8ad4a53, and with its figures recorded (48d053d) `make signoff
+OUTLINE=compact` and its release bars passed (run 18). `make ci`, which
+covers all four through their early sign-off runs, passed in a fresh clone of
+48d053d with an empty HOME in 12 minutes.
 
 Known weaknesses and open points:
 
