@@ -71,7 +71,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize -stages $result/stages
+# A later change of the text can be built like this run, operator by
+# operator, so that only what changed comes out different.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $result/stages {*}$like
 
 # ------------------------------------------------------------------------------
 # Results
@@ -80,6 +86,7 @@ write_netlist $result/synth.v
 report_results > $result/synth_results.txt
 report_cell_usage -flat > $result/synth_cells.txt
 report_checks -path_count 20 > $result/synth_paths.txt
+report_choices > $result/synth_choices.txt
 
 # Vt shares by cell count and area, macros and tie cells left out
 set count [dict create R 0 L 0 SL 0]
