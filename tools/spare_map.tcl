@@ -1,11 +1,11 @@
 # ==============================================================================
 # spare_map.tcl : the change of a metal-only ECO mapped onto spare types
 # ==============================================================================
-# Run as: gatesyn tools/spare_map.tcl RESULT_DIR PATCH_V SPARE_TYPE...
+# Run as: gatesyn tools/spare_map.tcl RESULT_DIR PATCH_V PATCH_SDC SPARE_TYPE...
 # PLATFORM_DIR comes from the environment (tools/tools.mk).
 
-lassign $argv result patch
-set spare_types [lrange $argv 2 end]
+lassign $argv result patch sdc
+set spare_types [lrange $argv 3 end]
 set libs $::env(PLATFORM_DIR)/lib/NLDM
 
 # ------------------------------------------------------------------------------
@@ -29,10 +29,11 @@ set_dont_use $barred
 set_port_buffer -none
 
 # ------------------------------------------------------------------------------
-# Mapping for delay
+# Mapping for delay, against a tight virtual clock and the outputs' loads
 # ------------------------------------------------------------------------------
 read_rtl -top eco2_patch $patch
 link_design
+read_sdc $sdc
 synthesize -goal speed
 write_netlist $result/patch_mapped.v
 report_cell_usage -flat > $result/patch_cells.txt
