@@ -26,22 +26,29 @@ endif
 ECO ?=
 ifneq ($(ECO),)
 ifneq ($(GRADE),)
-$(error ECO $(ECO) applies to release 1.0 only, not to GRADE=$(GRADE))
+$(error ECO $(ECO) applies to a released layout, not to GRADE=$(GRADE))
 endif
+ifeq ($(OUTLINE),)
 include eco/$(ECO)/eco.mk
+endif
 endif
 
 # ------------------------------------------------------------------------------
 # Outline of a derivative
 # ------------------------------------------------------------------------------
 # OUTLINE=compact builds the compact derivative: ECO 1's RTL laid out anew in
-# its own outline, in a build folder of its own. It is not a grade or an ECO.
+# its own outline, in a build folder of its own. It is not a grade. Its spare
+# base (BASE=spares) and a metal-only ECO on that base (ECO=2) are layers of
+# the outline's own settings, which include them.
 OUTLINE ?=
+BASE    ?=
 ifneq ($(OUTLINE),)
-ifneq ($(GRADE)$(ECO),)
-$(error OUTLINE=$(OUTLINE) is a layout of its own, not one of GRADE or ECO)
+ifneq ($(GRADE),)
+$(error OUTLINE=$(OUTLINE) is a layout of its own, not one of GRADE)
 endif
 include outlines/$(OUTLINE)/outline.mk
+else ifneq ($(BASE),)
+$(error BASE=$(BASE) is a base of a derivative outline: set OUTLINE too)
 endif
 
 include tools/tools.mk
@@ -99,7 +106,7 @@ $(RTL_DIR)/patch.sha: FORCE
 $(RTL_DIR)/applied: $(RTL_DIR)/patch.sha
 	rm -f $(RTL_DIR)/*.sv
 	cp rtl/*.sv $(RTL_DIR)/
-	patch -p1 -s --no-backup-if-mismatch -d $(RTL_DIR)/.. < $(RTL_PATCH)
+	for file in $(RTL_PATCH); do patch -p1 -s --no-backup-if-mismatch -d $(RTL_DIR)/.. < $$file || exit 1; done
 	@touch $@
 
 $(RTL): $(RTL_DIR)/applied ;
@@ -124,7 +131,7 @@ $(BENCH_DIR)/patch.sha: FORCE
 $(BENCH_DIR)/applied: $(BENCH_DIR)/patch.sha
 	rm -rf $(BENCH_DIR)/tb $(BENCH_DIR)/model
 	cp -r tb model $(BENCH_DIR)/
-	if [ -s $(BENCH_PATCH) ]; then patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $(BENCH_PATCH); fi
+	for file in $(BENCH_PATCH); do if [ -s $$file ]; then patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $$file || exit 1; fi; done
 	@touch $@
 endif
 
@@ -133,8 +140,13 @@ endif
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/inputs.sha: $(RTL) $(KEEP_REGISTERS) FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KEEP_REGISTERS),$(SYNTHESIS_VERSION) $(FUNC_SDC))
+# A change built like an earlier synthesis names that run's choices file in
+# SYNTH_LIKE.
+SYNTH_LIKE ?=
+export SYNTH_LIKE
+
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(KEEP_REGISTERS) $(SYNTH_LIKE) FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(KEEP_REGISTERS) $(SYNTH_LIKE),$(SYNTHESIS_VERSION) $(FUNC_SDC))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages

@@ -41,7 +41,8 @@ check-floorplan check-clocks: THREADS := 4
 # A derivative outline has its own size, so only a grade or an ECO must keep
 # the released footprint.
 checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
-        check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO),check-footprint)
+        check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO)$(BASE),check-footprint) \
+        $(if $(OUTLINE),check-density) $(if $(OUTLINE),$(if $(BASE)$(ECO),check-spares))
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -53,7 +54,7 @@ FLOORPLAN_LIMITS = OUTLINE_FILE=$(OUTLINE_FILE) CHECK_UTILIZATION="$(CHECK_UTILI
 # With PIN_ORDER_REFERENCE set, the edge pins are also held to release 1.0's
 # abstract. Both checks run before the verdict.
 check-floorplan: $(CHECK_PLACED_DB)
-	$(if $(PIN_ORDER_REFERENCE),@$(MAKE) --no-print-directory OUTLINE= GRADE= ECO= KEEP_REGISTERS= \
+	$(if $(PIN_ORDER_REFERENCE),@$(MAKE) --no-print-directory OUTLINE= BASE= GRADE= ECO= KEEP_REGISTERS= SYNTH_LIKE= \
 	    $(RELEASED_VIEWS)/feldspar_fti.v)
 	@mkdir -p $(CHECKS_BUILD)/floorplan
 	@( $(call layout,$(CHECKS_BUILD)/floorplan,checks/floorplan_check.tcl,floorplan_check,INPUT=$< \
@@ -88,11 +89,13 @@ check-clocks: $(CHECK_FINAL_DB) $(CHECK_SDC) $(CHECK_SPEF_SS) $(CHECK_SPEF_FF)
 	exit $$status
 
 # A grade or an ECO is a drop-in for release 1.0: its abstract must equal that
-# one in size and in every pin's name, direction, use, layer and shape.
-RELEASED_VIEWS ?= build/be/views
+# one in size and in every pin's name, direction, use, layer and shape. A
+# spare base or a change on it names its own reference and how to build it.
+RELEASED_VIEWS  ?= build/be/views
+FOOTPRINT_BUILD ?= GRADE= ECO= KEEP_REGISTERS=
 
 check-footprint: $(CHECK_NETLIST)
-	$(MAKE) --no-print-directory GRADE= ECO= KEEP_REGISTERS= $(RELEASED_VIEWS)/feldspar_fti.v
+	$(MAKE) --no-print-directory $(FOOTPRINT_BUILD) $(RELEASED_VIEWS)/feldspar_fti.v
 	python3 checks/footprint_check.py --released $(RELEASED_VIEWS)/feldspar_fti.lef \
 	    --grade $(<D)/feldspar_fti.lef
 
@@ -110,3 +113,8 @@ check-xprop-rtl: $(DESIGN_JSON) $(RTL)
 check-xprop-netlist: $(CHECK_NETLIST)
 	python3 checks/xprop_reset.py --netlist $< --simulator '$(FOUR_STATE_SIM)' \
 	    --platform $(PLATFORM_DIR) --out $(CHECKS_BUILD)/xprop_netlist
+
+# ------------------------------------------------------------------------------
+# Spare groups and local density
+# ------------------------------------------------------------------------------
+include checks/spares.mk

@@ -61,3 +61,18 @@ CHECK_MIN_CHANNEL    := 9.0
 CHECK_MIN_CORE_WIDTH := 124.416
 CHECK_ORIENTATIONS   := R0 MY MX R180
 PIN_ORDER_REFERENCE  := build/be/views/feldspar_fti.lef
+
+# ------------------------------------------------------------------------------
+# Layers on the derivative's final layout
+# ------------------------------------------------------------------------------
+# BASE=spares adds the spare groups to the signed-off layout, and ECO=2 is the
+# metal-only change on that base. Each has its own settings, read last.
+ifneq ($(BASE),)
+ifneq ($(ECO),)
+$(error BASE=$(BASE) and ECO=$(ECO) are separate layouts: set one of them)
+endif
+include outlines/$(OUTLINE)/$(BASE).mk
+endif
+ifneq ($(ECO),)
+include eco/$(ECO)/eco.mk
+endif

@@ -21,8 +21,8 @@ REGION_DENSITY := 0.65
 
 .PHONY: outline-derive
 outline-derive:
-	$(MAKE) --no-print-directory OUTLINE= GRADE= ECO= $(RELEASE_FINAL).odb
-	$(MAKE) --no-print-directory OUTLINE= GRADE= ECO=1 $(ECO1_FINAL).odb
+	$(MAKE) --no-print-directory OUTLINE= BASE= GRADE= ECO= $(RELEASE_FINAL).odb
+	$(MAKE) --no-print-directory OUTLINE= BASE= GRADE= ECO=1 $(ECO1_FINAL).odb
 	@mkdir -p $(DERIVE_DIR)
 	$(call layout,$(DERIVE_DIR),$(FLOW_SCRIPTS)/region_area.tcl,region_area_release,INPUT=$(RELEASE_FINAL).odb \
 	    REGION_TABLE=$(OUTLINE_DIR)/regions_release.txt)
@@ -49,6 +49,10 @@ outline-derive:
 # first, by release 1.0's own rules.
 .PHONY: release-reference
 release-reference:
-	$(MAKE) --no-print-directory OUTLINE= GRADE= ECO= KEEP_REGISTERS= build/be/views/feldspar_fti.v
+	$(MAKE) --no-print-directory OUTLINE= BASE= GRADE= ECO= KEEP_REGISTERS= SYNTH_LIKE= build/be/views/feldspar_fti.v
 
 signoff: release-reference
+
+ifneq ($(BASE),)
+include outlines/$(OUTLINE)/$(BASE)_rules.mk
+endif
