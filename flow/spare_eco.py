@@ -494,14 +494,23 @@ def key(value):
 # Change
 # ------------------------------------------------------------------------------
 class Change:
-    """The rectification: pins of the base that must take a new function."""
+    """The rectification: pins of the base that must take a new function.
+
+    With the base's timing, a base net feeds new logic only if it arrives
+    before the time by which the changed pin's net must settle, less the new
+    logic's own delay, and if its slack leaves room for one more load. Among
+    the pins of a gate where the change can enter, the one whose path keeps
+    the most slack wins."""
 
     buffers = ("BUF", "HB1", "HB2", "HB3", "HB4")
 
-    def __init__(self, cells, base, new, base_values, new_values):
+    def __init__(self, cells, base, new, base_values, new_values, timing, settings):
         self.cells = cells
         self.base, self.new = base, new
         self.base_values, self.new_values = base_values, new_values
+        self.timing = timing
+        self.stage = settings.stage_delay
+        self.min_slack = settings.min_slack
         self.index = {}
         self.base_nets = []
         for net, value in base_values.items():
@@ -517,40 +526,96 @@ class Change:
                          and (net not in new.sources or new.sources[net][0] == "var")]
         self.new_matrix = np.stack([new_values[net] for net in self.new_nets])
         self.depth = base.depths()
-        self.done = set()
+        self.registers = sorted(net for net in self.base_nets if base.sources.get(net, ("",))[0] == "var"
+                                and base.sources[net][1] in base.netlist.insts)
+        self.register_matrix = np.stack([base_values[net] for net in self.registers])
+        self.deadline = None
         self.made = {}
+        self.made_values = {}
+        self.made_arrival = {}
         self.new_gates = []
         self.reconnect = []
         self.rectified = []
-        self.costs = {}
+        self.done = set()
+        self.memo = {}
 
-    # Nets of the base and made nets by exact function
+    # Timing of base nets
+    def arrival(self, net):
+        if net in self.made_values:
+            return self.made_arrival[net]
+        if self.timing:
+            return self.timing.get(net, (0.0, 1e6))[0]
+        return self.stage * self.depth.get(net, 0)
+
+    def slack(self, net):
+        return self.timing.get(net, (0.0, 1e6))[1] if self.timing else 1e6
+
+    def usable(self, net):
+        """Whether new logic may read a base net under the present deadline."""
+        if net in self.made_values:
+            return self.deadline is None or self.made_arrival[net] <= self.deadline
+        if self.slack(net) < self.min_slack:
+            return False
+        return self.deadline is None or self.arrival(net) <= self.deadline
+
     def base_net(self, value, name):
-        nets = self.index.get(key(value), [])
+        nets = [net for net in self.index.get(key(value), []) if self.usable(net)]
         if not nets:
-            return self.made.get(key(value))
+            made = self.made.get(key(value))
+            return made if made is not None and self.usable(made) else None
         if name in nets:
             return name
-        flops = [net for net in nets if net in self.base.sources]
-        return sorted(flops or nets)[0]
+        return sorted(nets, key=lambda net: (self.arrival(net), net))[0]
 
-    def cost(self, net, seen=None):
-        """New gates that obtain() would build for a net of the new netlist."""
-        if seen is None:
-            seen = set()
+    # Cost and arrival of a function rebuilt from the new netlist
+    def estimate(self, net):
+        """(new gates, estimated arrival) of obtain(net) under the deadline. The
+        mapping rebalances a rebuilt cone, so its arrival is taken as that of a
+        balanced tree over the cone's inputs."""
+        memo_key = (net, self.deadline)
+        if memo_key not in self.memo:
+            gates, inputs = self.cone(net, set())
+            if gates >= 10 ** 6:
+                self.memo[memo_key] = (gates, 1e9)
+            elif gates == 0:
+                self.memo[memo_key] = (0, max([self.arrival(item) for item in inputs] or [0.0]))
+            else:
+                levels = max(1, int(np.ceil(np.log2(max(len(inputs), 2)))))
+                latest = max([self.arrival(item) for item in inputs] or [0.0])
+                self.memo[memo_key] = (gates, latest + self.stage * levels)
+        return self.memo[memo_key]
+
+    def cone(self, net, seen):
+        """New gates and the usable nets below them for obtain(net)."""
         value = self.new_values[net]
-        if self.base_net(value, net) is not None or key(value) in seen:
-            return 0
+        found = self.base_net(value, net)
+        if found is not None:
+            return 0, {found}
+        if key(value) in seen:
+            return 0, set()
         seen.add(key(value))
         driver = self.new.driver.get(net)
         if driver is None or driver[0] not in self.new.gates:
-            return 10 ** 6
+            return 10 ** 6, set()
         cell, pins = self.new.gates[driver[0]]
         expression = self.cells[cell]["compiled"][driver[1]][0]
-        total = 0 if base_name(cell) in self.buffers else 1
+        gates = 0 if base_name(cell) in self.buffers else 1
+        inputs = set()
         for input_pin in expression.names:
-            total += self.cost(pins[input_pin][0], seen)
-        return total
+            count, below = self.cone(pins[input_pin][0], seen)
+            gates += count
+            inputs |= below
+        return gates, inputs
+
+    def add_gate(self, source, cell, function, inputs, value):
+        output = f"eco2_n{len(self.new_gates)}"
+        arrival = max([self.arrival(net) for net in inputs.values()] or [0.0]) + self.stage
+        self.made[key(value)] = output
+        self.made_values[output] = value
+        self.made_arrival[output] = arrival
+        self.new_gates.append({"source": source, "cell": cell, "function": function,
+                               "inputs": inputs, "output": output, "value": value})
+        return output
 
     def obtain(self, net):
         """A net of the base, or a new one, with the function of a net of the new netlist."""
@@ -567,14 +632,16 @@ class Change:
         if base_name(cell) in self.buffers:
             return self.obtain(pins["A"][0])
         inputs = {input_pin: self.obtain(pins[input_pin][0]) for input_pin in expression.names}
-        output = f"eco2_n{len(self.new_gates)}"
-        self.made[key(value)] = output
-        self.new_gates.append({"source": name, "cell": cell, "function": expression.verilog(),
-                               "inputs": inputs, "output": output, "value": value})
-        return output
+        return self.add_gate(name, cell, expression.verilog(), inputs, value)
 
+    def value_of(self, net):
+        if net in self.base_values:
+            return self.base_values[net]
+        return self.made_values[net]
+
+    # Structure of the base
     def connect(self, inst, pin, net):
-        for index, (other_inst, other_pin, other_net) in enumerate(self.reconnect):
+        for other_inst, other_pin, other_net in self.reconnect:
             if (other_inst, other_pin) == (inst, pin):
                 if other_net != net:
                     raise ValueError(f"{inst}/{pin} would take both {other_net} and {net}")
@@ -591,8 +658,7 @@ class Change:
             library = self.cells[cell]
             for pin, nets in pins.items():
                 if pin in library["outputs"]:
-                    net = nets[0]
-                    exclusive[net] = self.net_exclusive(net, targets, exclusive)
+                    exclusive[nets[0]] = self.net_exclusive(nets[0], targets, exclusive)
         self.exclusive = exclusive
 
     def net_exclusive(self, net, targets, exclusive):
@@ -640,58 +706,137 @@ class Change:
             return None
         return (wanted ^ low) & ~(wanted ^ high), (wanted ^ high) & ~(wanted ^ low)
 
-    def value_of(self, net):
-        if net in self.base_values:
-            return self.base_values[net]
-        return self.made_values[net]
-
     def candidates(self, matrix, must_high, must_low):
         fits = ~np.any(matrix & must_low, axis=1) & ~np.any(~matrix & must_high, axis=1)
         return np.nonzero(fits)[0]
 
+    def sources(self, must_high, must_low):
+        """The cheapest and earliest source for a care set: (gates, arrival, kind, net)."""
+        found = [self.base_nets[i] for i in self.candidates(self.base_matrix, must_high, must_low)
+                 if self.usable(self.base_nets[i])]
+        for net, value in self.made_values.items():
+            if self.usable(net) and not np.any(value & must_low) and not np.any(~value & must_high):
+                found.append(net)
+        if found:
+            net = sorted(found, key=lambda net: (self.arrival(net), net))[0]
+            return 0, self.arrival(net), "base", net
+        options = [self.new_nets[i] for i in self.candidates(self.new_matrix, must_high, must_low)]
+        best = None
+        for net in options:
+            gates, arrival = self.estimate(net)
+            if gates >= 10 ** 6:
+                continue
+            if best is None or (gates, arrival) < best[:2]:
+                best = (gates, arrival, "new", net)
+        return best
+
+    def cube(self, covered, avoided):
+        """A product of register outputs, each plain or inverted, that is 1 on
+        every pattern of covered and 0 on every pattern of avoided, or None.
+        Every literal that holds on all of covered is kept, so the product is
+        the tightest that the registers give."""
+        if not np.any(covered):
+            return None
+        plain = ~np.any(self.register_matrix & covered ^ covered, axis=1)
+        inverted = ~np.any(~self.register_matrix & covered ^ covered, axis=1)
+        literals = [(self.registers[i], False) for i in np.nonzero(plain)[0]] + \
+                   [(self.registers[i], True) for i in np.nonzero(inverted)[0]]
+        literals = [(net, flip) for net, flip in literals if self.usable(net)]
+        if not literals or len(literals) > 24:
+            return None
+        product = ~np.zeros(WORDS, dtype=np.uint64)
+        for net, flip in literals:
+            product &= ~self.base_values[net] if flip else self.base_values[net]
+        if np.any(product & avoided):
+            return None
+        levels = int(np.ceil(np.log2(max(len(literals), 2))))
+        arrival = max(self.arrival(net) for net, _ in literals) + self.stage * levels
+        return literals, product, arrival
+
+    def add_cube(self, literals, product, negate):
+        inputs = {f"L{i}": net for i, (net, _) in enumerate(literals)}
+        terms = [f"(~L{i})" if flip else f"L{i}" for i, (_, flip) in enumerate(literals)]
+        text = "(" + " & ".join(terms) + ")"
+        if negate:
+            return self.add_gate("product", "NAND", f"(~{text})", inputs, ~product)
+        return self.add_gate("product", "AND", text, inputs, product)
+
     def rectify(self, gate, output_pin, wanted, depth):
-        """Change one input of a base gate so that its output becomes wanted; the
-        pin and the source of least cost win. Returns the cost, or None."""
+        """Change one input of a base gate so that its output becomes wanted.
+        Each pin may take a new source whole, or the old net gated by one new
+        AND or OR with a term. The pin whose path keeps the most slack wins,
+        then the fewest new gates. Returns True when done."""
         cell, pins = self.base.gates[gate]
+        saved = self.deadline
         best = None
         for pin in self.cells[cell]["compiled"][output_pin][0].names:
             care = self.care(gate, output_pin, pin, wanted)
             if care is None:
                 continue
             must_high, must_low = care
-            found = [self.base_nets[i] for i in self.candidates(self.base_matrix, must_high, must_low)]
-            for made_key, net in self.made.items():
-                value = self.made_values[net]
-                if not np.any(value & must_low) and not np.any(~value & must_high):
-                    found.append(net)
-            # A pin scores by the gates that a new source needs and, among
-            # equals, by the depth of its present net, so that the change
-            # enters on early operands.
-            start = self.depth.get(pins[pin][0], 0)
-            if found:
-                net = sorted(found, key=lambda net: (self.depth.get(net, 0), net))[0]
-                choice = (start, pin, "base", net)
-            else:
-                options = [self.new_nets[i] for i in self.candidates(self.new_matrix, must_high, must_low)]
-                if not options:
-                    continue
-                costs = sorted((self.cost(net), net) for net in options)
-                if costs[0][0] >= 10 ** 6:
-                    continue
-                choice = (start + self.levels * costs[0][0], pin, "new", costs[0][1])
-            if best is None or choice[0] < best[0]:
-                best = choice
+            current = pins[pin][0]
+            required = self.arrival(current) + self.slack(current) if self.timing else None
+            self.deadline = None if required is None else required - 2 * self.stage
+            options = []
+            whole = self.sources(must_high, must_low)
+            if whole is not None:
+                options.append(("whole",) + whole)
+            old = self.value_of(current)
+            for operator in ("&", "|"):
+                if operator == "&":
+                    if np.any(must_high & ~old):
+                        continue
+                    term = self.sources(must_high, must_low & old)
+                else:
+                    if np.any(must_low & old):
+                        continue
+                    term = self.sources(must_high & ~old, must_low)
+                if term is not None:
+                    gates, arrival, kind, net = term
+                    options.append((operator, gates + 1, max(arrival, self.arrival(current)) + self.stage,
+                                    kind, net))
+                # A term that no netlist holds: a product of register outputs
+                if operator == "&":
+                    found = self.cube(must_low & old, must_high)
+                    negate = True
+                else:
+                    found = self.cube(must_high & ~old, must_low)
+                    negate = False
+                if found is not None:
+                    literals, product, arrival = found
+                    options.append((operator, len(literals) // 2 + 2,
+                                    max(arrival + (self.stage if negate else 0.0), self.arrival(current)) + self.stage,
+                                    "cube", (literals, product, negate)))
+            for option in options:
+                margin = (required - option[2]) if required is not None else 0.0
+                score = (-min(margin, 0.0), option[1], -margin)
+                if best is None or score < best[0]:
+                    best = (score, pin, option, self.deadline)
+        self.deadline = saved
         if best is None:
-            return None
-        cost, pin, kind, net = best
-        self.rectified.append((gate, pin))
+            return False
+        _, pin, (how, gates, arrival, kind, net), deadline = best
+        self.rectified.append((gate, pin, how, round(arrival, 1)))
         current = pins[pin][0]
-        if kind == "base":
-            if net != current:
-                self.connect(gate, pin, net)
-            return 0
-        self.resolve(gate, pin, current, net, depth + 1)
-        return cost
+        self.deadline = deadline
+        if how == "whole":
+            if kind == "base":
+                if net != current:
+                    self.connect(gate, pin, net)
+            else:
+                self.resolve(gate, pin, current, net, depth + 1)
+        else:
+            if kind == "cube":
+                term = self.add_cube(*net)
+            else:
+                term = net if kind == "base" else self.obtain(net)
+            value = (self.value_of(current) & self.value_of(term)) if how == "&" else \
+                    (self.value_of(current) | self.value_of(term))
+            output = self.add_gate("term", "AND2" if how == "&" else "OR2", f"(A {how} B)",
+                                   {"A": current, "B": term}, value)
+            self.connect(gate, pin, output)
+        self.deadline = saved
+        return True
 
     def resolve(self, inst, pin, base_net, new_net, depth=0):
         """Pin inst/pin of the base, now on base_net, must take new_net's function."""
@@ -710,52 +855,44 @@ class Change:
                 and len(self.base.gates[base_driver[0]][1]) > 1):
             if base_driver[0] in self.done:
                 return
-            if self.rectify(base_driver[0], base_driver[1], value, depth) is not None:
+            if self.rectify(base_driver[0], base_driver[1], value, depth):
                 self.done.add(base_driver[0])
                 return
-        rebuild = self.cost(new_net)
-        patch = self.patch_term(base_net, value, rebuild)
-        if patch is not None:
-            self.connect(inst, pin, patch)
-            return
         self.connect(inst, pin, self.obtain(new_net))
 
-    def patch_term(self, base_net, wanted, limit):
-        """One new two-input gate on the old net: wanted = old | term or
-        old & term, where a term of less cost than a rebuild exists."""
-        old = self.value_of(base_net)
-        if not np.any(old & ~wanted):
-            operator, must_high, must_low = "|", wanted & ~old, ~wanted
-        elif not np.any(wanted & ~old):
-            operator, must_high, must_low = "&", wanted, old & ~wanted
-        else:
-            return None
-        found = [self.base_nets[i] for i in self.candidates(self.base_matrix, must_high, must_low)]
-        if found:
-            cost, term = 0, sorted(found, key=lambda net: (net not in self.base.sources, net))[0]
-        else:
-            options = [self.new_nets[i] for i in self.candidates(self.new_matrix, must_high, must_low)]
-            if not options:
-                return None
-            cost, term = sorted((self.cost(net), net) for net in options)[0]
-        if cost + 1 >= limit:
-            return None
-        term = self.obtain(term) if term in self.new_values and term not in self.base_values else term
-        output = f"eco2_n{len(self.new_gates)}"
-        value = (old | self.value_of(term)) if operator == "|" else (old & self.value_of(term))
-        self.made[key(value)] = output
-        self.new_gates.append({"source": "term", "cell": "OR2" if operator == "|" else "AND2",
-                               "function": f"(A {operator} B)", "inputs": {"A": base_net, "B": term},
-                               "output": output, "value": value})
-        return output
+    def current_values(self):
+        """The base's values with the change so far: the fanout of every moved
+        pin evaluated again in order."""
+        values = dict(self.base_values)
+        values.update(self.made_values)
+        moved = {(inst, pin): net for inst, pin, net in self.reconnect}
+        if not hasattr(self, "position"):
+            self.position = {name: index for index, name in enumerate(self.base.order())}
+        pending = {inst for inst, _ in moved if inst in self.base.gates}
+        queue = list(pending)
+        while queue:
+            name = queue.pop()
+            cell, pins = self.base.gates[name]
+            for pin, nets in pins.items():
+                if pin in self.cells[cell]["outputs"]:
+                    for load, _ in self.base.loads.get(nets[0], []):
+                        if load in self.base.gates and load not in pending:
+                            pending.add(load)
+                            queue.append(load)
+        zero = np.zeros(WORDS, dtype=np.uint64)
+        for name in sorted(pending, key=lambda name: self.position[name]):
+            cell, pins = self.base.gates[name]
+            library = self.cells[cell]
+            inputs = {pin: values[moved.get((name, pin), nets[0])] for pin, nets in pins.items()
+                      if pin not in library["outputs"]}
+            for pin, (expression, function) in library["compiled"].items():
+                if pin in pins:
+                    values[pins[pin][0]] = function(inputs, zero, ~zero)
+        return values, moved
 
     def base_points_net(self, inst, pin):
         cell, pins = self.base.netlist.insts.get(inst, (None, {}))
         return pins.get(pin, [None])[0]
-
-    @property
-    def made_values(self):
-        return {gate["output"]: gate["value"] for gate in self.new_gates}
 
 
 # ------------------------------------------------------------------------------
@@ -800,14 +937,27 @@ def stage_patch(args):
         print("\n".join(report))
         raise SystemExit("spare_eco: the new netlist has registers or pins that the base lacks")
 
-    change = Change(cells, base, new, base_values, new_values)
-    change.levels = args.levels
+    timing = {}
+    if args.timing:
+        for line in open(args.timing):
+            if line.startswith("#") or not line.strip():
+                continue
+            net, arrival, slack = line.split()
+            timing[net] = (float(arrival), float(slack))
+    change = Change(cells, base, new, base_values, new_values, timing, args)
     change.exclusive_nets(points)
     for point in points:
-        change.resolve(point[0], point[1], base.points[point], new.points[point])
+        # A point that the change so far already puts right needs nothing more.
+        values, moved = change.current_values()
+        net = base.points[point]
+        if key(values[moved.get(point, net)]) == key(new_values[new.points[point]]):
+            report.append(f"  {point[0]}/{point[1]} put right by an earlier point's change")
+            continue
+        change.deadline = change.arrival(net) + change.slack(net) - 2 * args.stage_delay if timing else None
+        change.resolve(point[0], point[1], net, new.points[point])
 
     report.append(f"base gate inputs that take a new source: {len(change.rectified)}")
-    report += [f"  {gate}/{pin}" for gate, pin in change.rectified]
+    report += [f"  {gate}/{pin} {how} estimated arrival {arrival} ps" for gate, pin, how, arrival in change.rectified]
     report.append(f"new functions: {len(change.new_gates)}")
     report += [f"  {gate['output']} = {gate['cell']} ({gate['source']}) {gate['inputs']}" for gate in change.new_gates]
     report.append(f"pins reconnected: {len(change.reconnect)}")
@@ -839,7 +989,7 @@ def stage_patch(args):
         fanout[net] = fanout.get(net, 0) + 1
     sdc = [f"create_clock -name virtual -period {args.map_period}",
            "set_output_delay 0 -clock virtual [all_outputs]"]
-    sdc += [f"set_input_delay {args.stage_delay * change.depth.get(net, 0):.1f} -clock virtual [get_ports {port_of[net]}]"
+    sdc += [f"set_input_delay {change.arrival(net):.1f} -clock virtual [get_ports {port_of[net]}]"
             for net in inputs]
     sdc += [f"set_load {args.pin_load * fanout[net] + args.wire_load:.2f} [get_ports {net}]" for net in outputs]
     (out / "patch.sdc").write_text("\n".join(sdc) + "\n")
@@ -929,13 +1079,14 @@ def main():
     parser.add_argument("--mapped", help="the patch mapped onto spare types (stage delta)")
     parser.add_argument("--spare-types", nargs="*", default=[])
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--map-period", type=float, default=300.0, help="virtual clock of the mapping, ps")
+    parser.add_argument("--timing", help="arrival and slack of each base net (flow/net_timing.tcl)")
+    parser.add_argument("--min-slack", type=float, default=60.0,
+                        help="least setup slack, ps, of a base net that new logic may load")
+    parser.add_argument("--map-period", type=float, default=1000.0, help="virtual clock of the mapping, ps")
     parser.add_argument("--pin-load", type=float, default=0.6, help="load of one reached pin, fF")
     parser.add_argument("--wire-load", type=float, default=2.0, help="wire load of each output, fF")
-    parser.add_argument("--stage-delay", type=float, default=25.0,
-                        help="delay of one gate level, ps, for the inputs' arrival in the mapping")
-    parser.add_argument("--levels", type=int, default=4,
-                        help="gate levels that one new gate counts as, against the depth of an input")
+    parser.add_argument("--stage-delay", type=float, default=40.0,
+                        help="delay of one new gate, ps, in the estimates")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

@@ -31,11 +31,17 @@ FUNCTION_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_S
                 $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 $(NETLIST_DIR)/inputs.sha: $(BASE_NETLIST) $(SYNTH_DIR)/synth.v FORCE
-	$(call stamp,$(BASE_NETLIST) $(SYNTH_DIR)/synth.v flow/spare_eco.py tools/spare_map.tcl tools/eco.mk,$(SPARE_TYPES) $(SYNTHESIS_VERSION))
+	$(call stamp,$(BASE_NETLIST) $(BASE_DB) $(SYNTH_DIR)/synth.v flow/spare_eco.py flow/net_timing.tcl tools/spare_map.tcl tools/eco.mk,$(SPARE_TYPES) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION))
 
-$(DELTA): $(NETLIST_DIR)/inputs.sha
+# The base's arrival times and slack at the slow corner steer the change
+# onto pins whose paths have room for it, and keep it off nets that have none.
+$(NETLIST_DIR)/net_timing.txt: $(NETLIST_DIR)/inputs.sha
+	$(call layout,$(NETLIST_DIR),$(FLOW_SCRIPTS)/net_timing.tcl,net_timing,$(BE_ENV) INPUT=$(BASE_DB) \
+	    SPEF=$(BASE_DB:.odb=.spef) NET_TIMING=$@)
+
+$(DELTA): $(NETLIST_DIR)/inputs.sha $(NETLIST_DIR)/net_timing.txt
 	python3 flow/spare_eco.py --stage patch --base $(BASE_NETLIST) --new $(SYNTH_DIR)/synth.v \
-	    --liberty $(FUNCTION_LIBS) --out $(NETLIST_DIR)
+	    --liberty $(FUNCTION_LIBS) --timing $(NETLIST_DIR)/net_timing.txt --out $(NETLIST_DIR)
 	$(call spare_map,$(NETLIST_DIR),$(NETLIST_DIR)/patch.v,$(NETLIST_DIR)/patch.sdc,$(SPARE_TYPES))
 	python3 flow/spare_eco.py --stage delta --base $(BASE_NETLIST) --new $(SYNTH_DIR)/synth.v \
 	    --liberty $(FUNCTION_LIBS) --mapped $(NETLIST_DIR)/patch_mapped.v --spare-types $(SPARE_TYPES) \
