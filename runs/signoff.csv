@@ -44,6 +44,21 @@ feldspar_fti_compact,setup_slack_ns,0.056552
 feldspar_fti_compact,synth_cells,18163
 feldspar_fti_compact,timed_endpoints,18833
 feldspar_fti_compact,wire_length_um,148847
+feldspar_fti_compact_base,bench_latency_cycles,10
+feldspar_fti_compact_base,bench_segment_cycles,512
+feldspar_fti_compact_base,cell_area_um2,3494.08
+feldspar_fti_compact_base,core_area_um2,10951.1
+feldspar_fti_compact_base,die_area_um2,11887.5
+feldspar_fti_compact_base,excepted_endpoints,1456
+feldspar_fti_compact_base,exceptions,18
+feldspar_fti_compact_base,hold_slack_ns,0.012383
+feldspar_fti_compact_base,max_delays_ns,10.941
+feldspar_fti_compact_base,period_ns,0.941
+feldspar_fti_compact_base,power_mw,61.7279
+feldspar_fti_compact_base,setup_slack_ns,0.05652
+feldspar_fti_compact_base,synth_cells,18163
+feldspar_fti_compact_base,timed_endpoints,18833
+feldspar_fti_compact_base,wire_length_um,149120
 feldspar_fti_eco1,bench_latency_cycles,10
 feldspar_fti_eco1,bench_segment_cycles,512
 feldspar_fti_eco1,cell_area_um2,3452.5
