@@ -248,15 +248,22 @@ CI_ECOS          ?= 1
 CI_OUTLINES      ?= compact
 CI_OUTLINE_STEPS := ci-flow check-floorplan ci-early
 
+# The compact derivative's spare base and the metal-only ECO on it run their
+# stages and early sign-off.
+CI_LAYERS      ?= BASE=spares ECO=2
+CI_LAYER_STEPS := ci-flow ci-early
+
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix grade$(grade):,$(CI_STEPS))) \
 	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))) \
-	            $(foreach outline,$(CI_OUTLINES),$(addprefix outline-$(outline):,$(CI_OUTLINE_STEPS))); do \
+	            $(foreach outline,$(CI_OUTLINES),$(addprefix outline-$(outline):,$(CI_OUTLINE_STEPS))) \
+	            $(foreach layer,$(CI_LAYERS),$(addprefix compact-$(layer):,$(CI_LAYER_STEPS))); do \
 	  case $$step in \
 	    grade*:*)   prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
 	    eco*:*)     prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \
 	    outline-*:*) prefix=$${step%%:*}; settings="OUTLINE=$${prefix#outline-}" ;; \
+	    compact-*:*) prefix=$${step%%:*}; settings="OUTLINE=compact $${prefix#compact-}" ;; \
 	    *)           settings= ;; \
 	  esac; \
 	  target=$${step#*:}; \
