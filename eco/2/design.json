@@ -73,7 +73,7 @@
       "+test=reset_both",
       "+test=reset_xfer",
       "+test=testmode",
-      "+test=saturation",
+      "+test=saturation,error_limit",
       "+test=random +seed=1"
     ]
   },
