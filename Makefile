@@ -248,17 +248,21 @@ CI_ECOS          ?= 1
 CI_OUTLINES      ?= compact
 CI_OUTLINE_STEPS := ci-flow check-floorplan ci-early
 
-# The compact derivative's spare base and the metal-only ECO on it run their
-# stages and early sign-off.
-CI_LAYERS      ?= BASE=spares ECO=2
-CI_LAYER_STEPS := ci-flow ci-early
+# The compact derivative's spare base runs its stage and early sign-off. The
+# metal-only ECO on it also runs its function sign-off, model cases and the
+# mutants of its change, since its RTL and bench are its own.
+CI_BASES        ?= spares
+CI_BASE_STEPS   := ci-flow ci-early
+CI_COMPACT_ECOS ?= 2
+CI_METAL_STEPS  := ci-function ci-model check-change-mutants ci-flow ci-early
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix grade$(grade):,$(CI_STEPS))) \
 	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))) \
 	            $(foreach outline,$(CI_OUTLINES),$(addprefix outline-$(outline):,$(CI_OUTLINE_STEPS))) \
-	            $(foreach layer,$(CI_LAYERS),$(addprefix compact-$(layer):,$(CI_LAYER_STEPS))); do \
+	            $(foreach base,$(CI_BASES),$(addprefix compact-BASE=$(base):,$(CI_BASE_STEPS))) \
+	            $(foreach eco,$(CI_COMPACT_ECOS),$(addprefix compact-ECO=$(eco):,$(CI_METAL_STEPS))); do \
 	  case $$step in \
 	    grade*:*)   prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
 	    eco*:*)     prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \

@@ -42,7 +42,8 @@ check-floorplan check-clocks: THREADS := 4
 # the released footprint.
 checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
         check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO)$(BASE),check-footprint) \
-        $(if $(OUTLINE),check-density) $(if $(OUTLINE),$(if $(BASE)$(ECO),check-spares))
+        $(if $(OUTLINE),check-density) $(if $(OUTLINE),$(if $(BASE)$(ECO),check-spares)) \
+        $(if $(and $(ECO),$(wildcard eco/$(ECO)/mutants)),check-change-mutants)
 
 # ------------------------------------------------------------------------------
 # Placed design
@@ -118,3 +119,8 @@ check-xprop-netlist: $(CHECK_NETLIST)
 # Spare groups and local density
 # ------------------------------------------------------------------------------
 include checks/spares.mk
+
+# ------------------------------------------------------------------------------
+# Mutants of a functional change
+# ------------------------------------------------------------------------------
+include checks/mutants.mk

@@ -60,6 +60,8 @@ $(FINAL_DB): $(ECO2_DIR)/inputs.sha
 	$(call layout,$(ECO2_DIR),$(FLOW_SCRIPTS)/metal_eco.tcl,eco2,$(BE_ENV) INPUT=$(BASE_DB) DELTA=$(DELTA))
 	@cat $(ECO2_DIR)/eco2_before.summary $(ECO2_DIR)/eco2.summary $(ECO2_DIR)/eco2_figures.txt
 
+$(FINAL_DEF) $(ECO2_DIR)/eco2_used.txt: $(FINAL_DB) ;
+
 # ------------------------------------------------------------------------------
 # Proofs of the final netlist
 # ------------------------------------------------------------------------------
