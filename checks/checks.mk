@@ -43,6 +43,7 @@ check-floorplan check-clocks: THREADS := 4
 checks: check-floorplan check-vt-placed check-vt-final check-clocks check-scan \
         check-xprop-rtl check-xprop-netlist $(if $(GRADE)$(ECO)$(BASE),check-footprint) \
         $(if $(OUTLINE),check-density) $(if $(OUTLINE),$(if $(BASE)$(ECO),check-spares)) \
+        $(if $(OUTLINE),$(if $(ECO),check-held-layers)) \
         $(if $(and $(ECO),$(wildcard eco/$(ECO)/mutants)),check-change-mutants)
 
 # ------------------------------------------------------------------------------

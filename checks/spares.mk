@@ -33,3 +33,14 @@ check-density: $(CHECK_FINAL_DB)
 	status=$$?; \
 	grep -E '^(ok|FAIL) |^      region|density_check: |ERROR|^Error' $(CHECKS_BUILD)/density/density_check.log; \
 	exit $$status
+
+# A metal-only change alters only the layers in MAY_CHANGE_LAYERS, names from
+# the kit's layer properties; every other layer of its GDS, first metal,
+# supply metal and base layers among them, must equal the base's.
+CHANGED_MASKS     ?=
+MAY_CHANGE_LAYERS ?=
+
+.PHONY: check-held-layers
+
+check-held-layers: $(CHANGED_MASKS)
+	python3 checks/held_layers_check.py $(CHANGED_MASKS) --may-change $(MAY_CHANGE_LAYERS)

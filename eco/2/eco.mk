@@ -63,6 +63,12 @@ CHECK_FINAL_DEF := $(FINAL_DEF)
 # The spare check takes the base's group table and the spares that the
 # change used; the abstract must stay the base's.
 SPARE_GROUPS    := build/compact/base/be/spares/spares_groups.txt
+
+# The change may alter M2 to M7 and the vias V1 to V6 only; M1, the supply
+# layers M8 and M9 and the base layers keep every shape of the base's GDS.
+CHANGED_MASKS     := $(BE_BUILD)/views/changed_masks.txt
+MAY_CHANGE_LAYERS := M2_drawing M3_drawing M4_drawing M5_drawing M6_drawing M7_drawing \
+                     V1_drawing V2_drawing V3_drawing V4_drawing V5_drawing V6_drawing
 SPARES_USED     := $(ECO2_DIR)/eco2_used.txt
 RELEASED_VIEWS  := build/compact/base/be/views
 FOOTPRINT_BUILD := ECO= BASE=spares SYNTH_LIKE=
