@@ -59,6 +59,21 @@ feldspar_fti_compact_base,setup_slack_ns,0.05652
 feldspar_fti_compact_base,synth_cells,18163
 feldspar_fti_compact_base,timed_endpoints,18833
 feldspar_fti_compact_base,wire_length_um,149120
+feldspar_fti_compact_eco2,bench_latency_cycles,10
+feldspar_fti_compact_eco2,bench_segment_cycles,512
+feldspar_fti_compact_eco2,cell_area_um2,3494.08
+feldspar_fti_compact_eco2,core_area_um2,10951.1
+feldspar_fti_compact_eco2,die_area_um2,11887.5
+feldspar_fti_compact_eco2,excepted_endpoints,1456
+feldspar_fti_compact_eco2,exceptions,18
+feldspar_fti_compact_eco2,hold_slack_ns,0.012383
+feldspar_fti_compact_eco2,max_delays_ns,10.941
+feldspar_fti_compact_eco2,period_ns,0.941
+feldspar_fti_compact_eco2,power_mw,61.7282
+feldspar_fti_compact_eco2,setup_slack_ns,0.038238
+feldspar_fti_compact_eco2,synth_cells,18135
+feldspar_fti_compact_eco2,timed_endpoints,18833
+feldspar_fti_compact_eco2,wire_length_um,149317
 feldspar_fti_eco1,bench_latency_cycles,10
 feldspar_fti_eco1,bench_segment_cycles,512
 feldspar_fti_eco1,cell_area_um2,3452.5
