@@ -462,3 +462,69 @@ lock over the functional verdict. The findings are listed below.
 
 The pin check named for DR-25 is ``checks/pin_order_check.py``, which ``make
 check-floorplan OUTLINE=compact`` runs beside the floorplan check.
+
+6. Review of the spare base and ECO 2
+=====================================
+
+The plan of the spare base and metal-only ECO 2 (Feldspar-FTI architecture,
+section 14) was reviewed in the same way before its layout work (Feldspar-FTI
+plan review, DR-28 to DR-31). No target was eased. Three findings are rated
+serious, because each would have failed timing or full scan in the base,
+left the groups without a site, or left ECO 2 unable to meet timing on masks
+that can no longer change. The findings are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by       |
++=======+======================================+==========+==================================+==================+
+| DR-28 | With one flip-flop in each spare     | Serious  | The groups hold no flip-flop. A  | Sign-off timing  |
+|       | group, its clock and data tied low,  |          | change that needs a new register | and structure    |
+|       | timing reports about 28 unclocked    |          | is a base-layer ECO, as ECO 1    | checks, and the  |
+|       | register pins in the base, and the   |          | was (specification, section      | floorplan        |
+|       | full-scan item of the floorplan      |          | 19.2).                           | check's          |
+|       | check fails on flip-flops that are   |          |                                  | full-scan item,  |
+|       | not scan flops. A spare flip-flop on |          |                                  | on the base      |
+|       | a clock leaf would change the clock  |          |                                  |                  |
+|       | tree that the base keeps.            |          |                                  |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-29 | The route stage fills every row gap  | Serious  | In each group's window the stage | Sign-off         |
+|       | with decap and filler cells down to  |          | removes the fill and decap,      | placement check  |
+|       | the half site, so a stage that adds  |          | places the group and fills the   | and frozen       |
+|       | spares only in free sites places     |          | window again, as ECO 1's stage   | placement of the |
+|       | none, and spares forced onto the     |          | does (specification, section     | base, and the    |
+|       | fill overlap it.                     |          | 19.4).                           | spare check      |
+|       |                                      |          |                                  | (groups          |
+|       |                                      |          |                                  | complete, spares |
+|       |                                      |          |                                  | within 3 um of   |
+|       |                                      |          |                                  | their centre)    |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-30 | The increment of the error count is  | Serious  | The groups gain AND2 and OR2 for | The trial's      |
+|       | the snapshot core's worst path       |          | gating in one stage, and a       | timing in the    |
+|       | (+78.8 ps at SS in the derivative).  |          | control group stands by the      | runs record, and |
+|       | Built from a NAND2 and an inverter   |          | registers of each control unit   | the sign-off     |
+|       | in a group up to 15 um away, the new |          | of least slack. The change       | slack check of   |
+|       | qualifier adds about 95 ps before    |          | enters on the operand whose path | ECO 2            |
+|       | derating, and a metal-only change    |          | keeps the most slack.            |                  |
+|       | can neither resize a cell nor add a  |          | ECO 2 is mapped and timed on the |                  |
+|       | buffer.                              |          | base as a trial, and the base is |                  |
+|       |                                      |          | frozen only when the trial meets |                  |
+|       |                                      |          | setup and hold at SS and FF in   |                  |
+|       |                                      |          | both modes (specification,       |                  |
+|       |                                      |          | section 19.8).                   |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+| DR-31 | ECO 2 needs about 20 to 35 gates,    | Minor    | A group holds 18 cells and the   | The spare check  |
+|       | because the version bit needs a term |          | budget is 3% of the placed       | (reach of 20     |
+|       | of its own in the read select and    |          | cells, at most 618. The list is  | um), the base's  |
+|       | the count has no all-ones net, which |          | corrected. The rule is that      | goal on cells    |
+|       | the first group and cell budget left |          | every standard cell lies within  | added, and the   |
+|       | too little room for. The first group |          | 20 um (x plus y) of a group      | density check on |
+|       | list counted 13 cells where it       |          | centre, with every region at 65% | the derivative,  |
+|       | stated 14. Groups about 20 um apart  |          | local density or less            | the base and ECO |
+|       | in x cannot stand across the rowless |          | (specification, sections 19.2    | 2                |
+|       | gap and the macros.                  |          | and 19.3).                       |                  |
++-------+--------------------------------------+----------+----------------------------------+------------------+
+
+The spare check is ``checks/spare_check.tcl`` and the density check
+``checks/density_check.tcl`` (specification, section 19.9), which ``make
+check-spares`` and ``make check-density`` run on the layout that the make
+variables select. The runs that cover these findings are in the runs record
+(run 19).

@@ -18,8 +18,9 @@ ring are specified in the Feldspar-FTI interface, and the design, timing and
 floorplan in the Feldspar-FTI specification. Every figure of the delivered
 views (size, timing, power, Vt shares) is taken from the runs record, which
 names the run that produced it. Sections 1 to 8 describe release 1.0,
-section 9 what differs in the 1.5 GHz grade, and section 10 what functional
-ECO 1 changes in release 1.2.
+section 9 what differs in the 1.5 GHz grade, section 10 what functional ECO 1
+changes in release 1.2, section 11 the compact derivative of release 1.3, and
+section 12 its spare base and metal-only ECO 2 in release 1.4.
 
 2. Pins and placement
 =====================
@@ -345,4 +346,93 @@ Vt report              ``make check-vt-final OUTLINE=compact``, in
                        ``build/compact/checks``
 Floorplan and pins     ``make check-floorplan OUTLINE=compact``
 Sign-off               ``make signoff OUTLINE=compact``
+=====================  ============================================================
+
+The Liberty arcs from ``clk`` to the outputs include the block's clock tree,
+but the port budgets of the specification count from the mean clock arrival
+at the block's registers. The top must therefore count the output budgets
+(375 ps on ``out_*`` and 425 ps on ``desc_ready`` and ``seg_ready``) from the
+clock at its receiving registers, balanced to the insertion delay of the
+views, and not from the ``clk`` pin. The derivative's slack of ``out_start``,
+the worst output, is listed below for each clock that the budget can be
+counted from, at SS with 5% OCV and no clock slew at the pin. Every other
+``clk`` output has more slack in each row.
+
+===============================================  ==========  ==========
+Budget counted from                              Clock (ps)  Slack (ps)
+===============================================  ==========  ==========
+The ``clk`` pin                                  0           -161.0
+Earliest sink (``min_clock_tree_path``)          177.6       +16.6
+Mean clock arrival at the registers              199.9       +38.9
+Latest sink, an SRAM (``max_clock_tree_path``)   213.1       +52.1
+===============================================  ==========  ==========
+
+Sign-off reports +61.7 ps for ``out_start``, because its timer takes the late
+arrival of one register near the mean (228.9 ps) in place of the mean itself.
+The views' unit report, which times the ports against another register near
+the mean with the layout tool's own extraction, gives +34.9 ps. The spare base
+and ECO 2 (section 12) give the same +34.9 ps in their unit reports and
++59.0 ps and +59.1 ps at sign-off. Their Liberty views were not traced term
+by term as the derivative's were.
+
+12. Spare base and ECO 2 (release 1.4)
+======================================
+
+Release 1.4 holds two layouts of the compact derivative (Feldspar-FTI
+specification, section 19). The spare base is the derivative's signed-off
+layout with 34 groups of spare logic cells added, and no other cell moved or
+changed. Its final layout in ``build/compact/base``, written as its GDS, is
+the one that goes to the base masks. ECO 2 is made on that base in metal
+only, and both layouts share the base masks. ECO 2 changes only metal and via
+masks, which a comparison of the two GDS files layer by layer gives as M2 to
+M7 and the vias V1 to V6 (run 19). M1, the supply layers M8 and M9 and every
+base layer are the same in both.
+
+The LEF abstract of both layouts is the derivative's, so the top's floorplan,
+pin routes and power connection of section 11 stay as they are. The clocks,
+port budgets, latency, minimum resets, power-up sequence, coefficient loading,
+output alignment and test modes are those of sections 3 to 7, and the output
+budgets are counted as section 11 states.
+
+The spare base has the derivative's registers and ``ID`` (0x4654_020C). The
+host sees the changes of ECO 2 below, which the Feldspar-FTI interface
+specifies in sections 3, 5 and 7.
+
+=====================  ===========================  ===========================
+Item                   Derivative and base          ECO 2
+=====================  ===========================  ===========================
+``ID``                 0x4654_020C                  0x4654_030C
+``ERR_COUNT``, 0x04    Invalid descriptors in bits  Invalid descriptors in bits
+                       15:0, wrapping               15:0, holding at 0xFFFF
+=====================  ===========================  ===========================
+
+The firmware tells ECO 2 from the base and the derivative by the version in
+``ID``. A later change that needs a new register cannot be made in metal on
+these masks, because the spare groups hold no flip-flop. Such a change is a
+base-layer ECO with new base masks, as ECO 1 was.
+
+Every view is regenerated from each layout's final database, and the top must
+take the whole set of one layout from its folder. Neither layout adds a
+flip-flop, so the nine chains keep the derivative's lengths (section 11). ECO
+2 changes the logic between the flops, so the top generates its scan patterns
+from the netlist of the layout that it uses. The targets that build and check
+the two layouts are listed below.
+
+=====================  ============================================================
+Item                   Command and folder
+=====================  ============================================================
+Base views             ``make views OUTLINE=compact BASE=spares``, in
+                       ``build/compact/base/be/views``
+Base Vt report         ``make check-vt-final OUTLINE=compact BASE=spares``, in
+                       ``build/compact/base/checks``
+Base spare checks      ``make check-spares check-density OUTLINE=compact
+                       BASE=spares``
+Base sign-off          ``make signoff OUTLINE=compact BASE=spares``
+ECO 2 views            ``make views OUTLINE=compact ECO=2``, in
+                       ``build/compact/eco2/be/views``
+ECO 2 Vt report        ``make check-vt-final OUTLINE=compact ECO=2``, in
+                       ``build/compact/eco2/checks``
+ECO 2 spare checks     ``make check-spares check-density OUTLINE=compact
+                       ECO=2``
+ECO 2 sign-off         ``make signoff OUTLINE=compact ECO=2``
 =====================  ============================================================

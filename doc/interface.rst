@@ -255,6 +255,23 @@ document that is stated for ECO 1 holds for it.
 |         |             |        |          | from the same shadow copy (section 5)        |
 +---------+-------------+--------+----------+----------------------------------------------+
 
+Release 1.4 (specification, section 19) adds spare cells to the compact
+derivative's layout and makes functional ECO 2 on that spare base in metal
+only. The spare base has exactly the derivative's registers, ``ID`` and
+behaviour at the ports. ECO 2 changes the two registers below, and everything
+in this document that is stated for ECO 1 holds for it otherwise.
+
++---------+-------------+--------+----------+----------------------------------------------+
+| Addr    | Name        | Access | Reset    | Fields with ECO 2                            |
++=========+=============+========+==========+==============================================+
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x03,   |
+|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_030C            |
++---------+-------------+--------+----------+----------------------------------------------+
+| 0x04    | ERR_COUNT   | RO     | 0        | Bits 15:0 count the invalid descriptors      |
+|         |             |        |          | taken by the writer, and hold at 0xFFFF      |
+|         |             |        |          | (section 5)                                  |
++---------+-------------+--------+----------+----------------------------------------------+
+
 The fields of ``STATUS`` are given below. A sticky bit is cleared by writing 1
 to it, and a set in the same ring cycle as the clear wins.
 
@@ -374,6 +391,14 @@ counts. A segment cut by the reset is neither counted nor flagged, and a
 saturated segment output after the last capture does not reach bit 4. A ring
 reset clears the shadow of the saturation count and ``STATUS`` bit 4, and
 leaves the core's count and flag as they are.
+
+With ECO 2 the core's error count stops at 0xFFFF. An invalid descriptor taken
+at the limit leaves the count at 0xFFFF and still sets the core's flag for
+each of its errors, so ``STATUS`` bits 0 to 2 show every kind of error after
+the limit as before it. A descriptor with several errors is counted once. Only
+a core reset clears the count, which then counts from zero. A ring reset
+clears the shadow, which reads 0 until the first copy after the release
+returns the core's count.
 
 6. Resets at the ports
 ======================
@@ -557,4 +582,26 @@ bit 4, to the core's saturation flag and to ``SAT_COUNT`` as well.
 |                                | reset ended is free, because the flag may have   |
 |                                | been captured and not copied. Every saturated    |
 |                                | segment that ends later sets it                  |
++--------------------------------+--------------------------------------------------+
+
+With ECO 2 the cases below are added. The rows above on a counter read while
+it counts and on resets apply to the held error count as well.
+
++--------------------------------+--------------------------------------------------+
+| Case                           | Outcome                                          |
++================================+==================================================+
+| Invalid descriptor taken with  | The count stays at 0xFFFF. The descriptor's      |
+| the error count at 0xFFFF      | errors set their core flags, which reach         |
+|                                | ``STATUS`` bits 0 to 2 with the next capture     |
++--------------------------------+--------------------------------------------------+
+| Invalid descriptor that takes  | The capture holds 0xFFFE or 0xFFFF, and the      |
+| the count to 0xFFFF in the     | order is free. The next capture holds 0xFFFF     |
+| capture cycle                  |                                                  |
++--------------------------------+--------------------------------------------------+
+| Core reset with the error      | ``ERR_COUNT`` reads 0 after the next snapshot,   |
+| count at 0xFFFF                | and the count starts again from zero             |
++--------------------------------+--------------------------------------------------+
+| Ring reset alone with the      | ``ERR_COUNT`` reads 0 until the first copy after |
+| error count at 0xFFFF          | the release, which returns 0xFFFF, since the     |
+|                                | ring reset does not clear the core's count       |
 +--------------------------------+--------------------------------------------------+

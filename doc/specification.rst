@@ -22,7 +22,9 @@ runs the core at 666 ps (6.0 GS/s) and is specified in section 16. Release 1.2
 carries functional ECO 1, which adds a count of saturated segments to the
 941 ps part on its signed-off layout (section 17), and release 1.3 lays that
 function out anew in a narrower die of the same height, the compact
-derivative (section 18). A register ring on its own 100 MHz clock carries
+derivative (section 18). Release 1.4 adds spare cells to the derivative's
+layout and makes functional ECO 2, an error count that holds at its limit, on
+it in metal only (section 19). A register ring on its own 100 MHz clock carries
 control, status and the coefficient table. The ports and registers are
 specified in the Feldspar-FTI interface.
 
@@ -1645,3 +1647,314 @@ origins, to a core at least 124.416 um wide, to a utilization of 64 to 74%
 and an aspect ratio of 1.35 to 1.55, to channels of at least 9 um, to the
 macro orientations above with each pair facing its channel, and to the pin
 rules of section 18.4.
+
+19. Spare base and metal-only ECO 2
+===================================
+
+19.1 Release
+------------
+
+The compact derivative goes to masks for the cost-reduced ASIC. Once the base
+layers of a block are on masks, its function can still be changed in metal,
+but only where the base holds spare cells to take the change, and release 1.3
+holds none. Release 1.4 therefore adds groups of spare cells to the
+derivative's signed-off layout. This spare base is the layout whose base
+layers go to masks. Functional ECO 2, the first late change, is made on the
+base in metal only and is released with it.
+
+Both are scripted stages on a routed database, not fresh layouts. Make builds
+the base with ``OUTLINE=compact BASE=spares`` in ``build/compact/base``, from
+the derivative's final database, which it rebuilds to the final DEF of run 17.
+It builds ECO 2 with ``OUTLINE=compact ECO=2`` in ``build/compact/eco2``, from
+the base's final database. Each has its own sign-off configuration. Release
+1.0, the 1.5 GHz grade, ECO 1 and the derivative are unchanged and still
+rebuild to the final DEFs of their release runs.
+
+The base has the derivative's function, testbench and ``ID`` (0x4654_020C),
+which are ECO 1's. ECO 2 changes the error count and the version (section
+19.5). Sections 1 to 15, 17 and 18 hold for both layouts except where this
+section states otherwise.
+
+19.2 Spare groups
+-----------------
+
+A spare group holds the 18 RVT cells listed below, with the kind that each
+spare carries in its name.
+
+==================  =====  =======
+Cell                Count  Kind
+==================  =====  =======
+``INVx1``           2      inv
+``NAND2xp5``        3      nand2
+``NOR2xp33``        3      nor2
+``AND2x2``          1      and2
+``OR2x2``           1      or2
+``NAND3xp33``       1      nand3
+``NOR3xp33``        1      nor3
+``AOI21xp5``        1      aoi21
+``OAI21xp5``        1      oai21
+``AOI22xp5``        1      aoi22
+``XOR2xp5``         1      xor2
+``BUFx2``           1      buf
+``TIELOx1``         1      tielo
+==================  =====  =======
+
+The AND2 and OR2 gate a term in one stage, and the thin drives keep a group
+at 1.239 um2. The tie cell drives every input of its group low, and the
+outputs are left open until a change uses the cell. A spare is named
+``spare_<group>_<kind>_<n>`` and the tie net of its group
+``spare_<group>_low``, so that sign-off and the checks find the spares by
+their prefix. Grid groups are numbered from ``g01``, and a control group
+carries the name of its unit (``spare_snapshot_core_nand2_1``).
+
+The groups hold no flip-flop. A spare flip-flop with its clock tied low is an
+unclocked register for timing and breaks full scan, and one on a clock leaf
+would change the clock tree that the base keeps. A change that needs a new
+register is therefore a base-layer ECO, as ECO 1 was.
+
+19.3 Placement of the groups
+----------------------------
+
+Grid groups stand in each standard-cell region and channel that is wide enough
+for a group: the input strip, the coefficient channel, the record channel, the
+unroller and the interpolator. Their columns are about 13 um apart within a
+region, and their rows about 22 um apart, from half a pitch above the core's
+south edge up to the height of the coefficient macros' north edge. They are
+spaced so that every standard cell lies within 20 um (x distance plus y
+distance) of a group centre. The rowless gap between the macro blocks and the
+strip above the coefficient macros hold no group, and the groups beside them
+cover them.
+Where cells above the coefficient macros are still out of reach, one group of
+the top row moves into the full-width rows along the north edge.
+
+One control group stands by the registers of each control unit where late
+changes are most likely: ``u_regfile``, ``u_snapshot_core``,
+``u_snapshot_ring``, ``u_ring_node``, ``u_readout_seq`` and
+``u_record_writer``. It is aimed at the centroid of the unit's flip-flops in
+the region that holds the unit's flip-flop of least setup slack, because a
+change there has the least slack to spend on wire, and a unit that is split
+over two regions would otherwise get its group between them, on a macro. The
+snapshot core's group therefore stands in the input strip beside the error
+and segment counts, and not in the coefficient channel with its snapshot
+register. A centroid can still fall among cells too dense to leave room, so
+each group stands at the point nearest its aim, within 12 um, where all its
+cells fit with their centres within 3 um of the group centre. The spares are
+legal, fixed and excluded from timing repair.
+
+The budget follows from the derivative's final layout (run 17) and is listed
+below. The density limit is the one that the derivative's regions were sized
+for (section 18.2).
+
+==================================  ========================  =====================
+Item                                Spares                    Limit
+==================================  ========================  =====================
+Groups                              28 grid, 6 control
+Cells                               612                       618, 3% of 20,609
+                                                              placed cells
+Cell area                           42.1 um2                  51.8 um2, 1.5% of
+                                                              3,451.9 um2
+Highest region density at the end   64.5%, the unroller       65%
+==================================  ========================  =====================
+
+19.4 Base stage
+---------------
+
+The stage adds the spare groups to the derivative's final database and
+changes nothing else, in the steps below.
+
+1. The start cells are locked. No start cell is moved, resized or removed,
+   and the clock tree is not touched.
+2. Every row gap of the final database holds fill or decap, so no site is
+   free. In each group's window the fill and decap cells are removed, the
+   group is placed and the window is filled again.
+3. Only the spares' tie nets are routed. Every other net keeps its wires.
+4. The stage stops with an error when a start cell has changed, a spare lies
+   more than 3 um from its group centre, a standard cell lies more than 20 um
+   from every group centre, a tie net is left unrouted or the route leaves a
+   DRC marker.
+
+The derivative's timing, clock tree and routes therefore stay as they were
+signed off, which a fresh placement with spares would not keep.
+
+19.5 ECO 2 function
+-------------------
+
+The host's firmware reads the error count seldom, and a count that wraps shows
+a small number after 65,536 invalid descriptors. ECO 2 makes the count hold at
+its limit. The items that change are listed below.
+
++-------------------------+----------------------------+----------------------------+
+| Item                    | Derivative and base        | ECO 2                      |
++=========================+============================+============================+
+| ``ERR_COUNT``, 0x04,    | Counts the invalid         | Counts them and holds at   |
+| bits 15:0               | descriptors taken by the   | 0xFFFF. Further invalid    |
+|                         | writer, and wraps          | descriptors leave it at    |
+|                         |                            | 0xFFFF, and a core reset   |
+|                         |                            | clears it                  |
++-------------------------+----------------------------+----------------------------+
+| ``STATUS`` bits 0 to 2  | Set by each invalid        | Unchanged, also at the     |
+|                         | descriptor                 | limit                      |
++-------------------------+----------------------------+----------------------------+
+| ``ID`` version, bits    | 0x02 (0x4654_020C)         | 0x03 (0x4654_030C)         |
+| 15:8                    |                            |                            |
++-------------------------+----------------------------+----------------------------+
+
+Everything else is unchanged bit for bit, including the ports, the timing
+budgets, the latency, the throughput, ``out_data`` and the other registers.
+The registers as the host sees them are given in the Feldspar-FTI interface,
+sections 3, 5 and 7.
+
+The RTL change is ``eco/2/rtl.patch``, which make applies after ECO 1's patch
+to a copy of release 1.0's RTL. It qualifies the increment of the core's error
+count by the count not being all ones, and it raises the version. The count
+still enters the snapshot in bits 31:16 (section 17.3) and reaches the ring's
+shadow unchanged.
+
+19.6 Netlist change
+-------------------
+
+The change is computed against the base's final netlist in the steps below.
+
+1. The patched RTL is synthesized with the derivative's settings, and each
+   operator is built as the derivative's synthesis built it, from the choices
+   that synthesis recorded. The two netlists then differ only where the
+   function does.
+2. The base's netlist and the new synthesis are simulated together on biased
+   random patterns with ``scan_en`` at 0. In each word the bits of a bus share
+   one bias near 0 or near 1, so that all-ones counts and zero addresses
+   occur. Each register input, clock gate enable, macro input and output port
+   whose function differs is a change point.
+3. From each change point the change is pushed back into the base gate that
+   drives it, and on through gates whose nets feed only change points. At
+   each gate an input can take a new source whole, or its old net gated by
+   one new AND or OR with a term. A source or term is a net of the base, a
+   function rebuilt from the new netlist's gates down to nets that the base
+   already holds, or a product of register outputs, which neither netlist
+   needs to hold. The base's timing at SS steers the choice: the input whose
+   path keeps the most setup slack wins, a base net feeds new logic only if
+   it arrives early enough for that path, and no net with less than 60 ps of
+   slack takes a new load. A change point that an earlier point's change
+   already puts right needs nothing more.
+4. Synthesis maps the new functions onto the spare types only.
+5. The base with the change is simulated against the new synthesis with
+   another seed, and the step fails when any change point still differs.
+6. The final netlist is proved equal to the ECO's synthesis and to its RTL by
+   the equivalence checker.
+
+The simulations of steps 2 and 5 find the change but do not prove it, and
+step 6 is the proof. Synthesis folds the count's enable into its carry chain,
+so the base holds no all-ones net to reuse, and the version bit needs a term
+of its own in the read select. On the base's netlist the change came to two
+moved pins. The increment's operand from the descriptor checks is ANDed with
+the complement of a product of the count's sixteen register outputs, so that
+every bit's hold and increment terms follow, and the read data input of
+``ID`` bit 8 is ANDed with an existing select term. Mapped onto spare types
+this is 13 spare gates. New nets carry the prefix ``eco2_``, and a spare
+keeps its name when it is used.
+
+19.7 Layout change
+------------------
+
+The change is made in metal only on the base's final database, in the steps
+below.
+
+1. A spare is free while all its inputs are on its group's tie net and its
+   output is open. Each new gate takes the free spare of its type nearest to
+   the pins that it reads and drives.
+2. The spare's inputs are taken off the tie net and connected, and the base
+   pins listed by the netlist change move to their new nets. Unused spares
+   stay tied.
+3. Each net whose pins changed loses its old wires and is routed again on M2
+   to M7. No other net is rerouted.
+
+No cell is added, removed, moved or resized, and the fill stays, so the base
+layers are those of the base. M1 and the supply layers M8 and M9 keep all
+their shapes, so the change can lie only in M2 to M7 and the vias V1 to V6.
+The mask layers that differ are found by comparing the base's GDS with ECO
+2's layer by layer (Feldspar-FTI integration notes, section 12).
+
+19.8 Timing of the change
+-------------------------
+
+The increment of the error count is the snapshot core's worst path, at
++78.8 ps of setup slack at SS in the derivative (run 17). A metal-only change
+can neither resize a cell nor add a buffer, so the change must meet timing as
+it is mapped. The control group beside the counts serves this path, and the
+new term enters on the operand whose path keeps the most slack, so that only
+one two-input gate follows that operand.
+
+ECO 2 is known before the base is frozen, so it is first mapped and timed on
+the base as a trial. The base is frozen only when that trial meets setup
+and hold at SS and FF in both modes. A miss is fixed in the groups, by their
+places and cell types, and not in ECO 2's function. The trial's slack is in
+the runs record.
+
+19.9 Targets
+------------
+
+Both layouts have their own sign-off configuration, which includes the
+derivative's locked limits unchanged (section 18.6) and adds the comparison
+and goals below. The spares need no structure allowance, because their
+outputs drive nothing.
+
+==================  ===============================  ===============================
+Item                Spare base                       ECO 2
+==================  ===============================  ===============================
+Compared with       Release 1.3's final DEF          The base's final DEF
+Kept equal          Ports, pins, pin order,          Ports, pins, pin order,
+                    outline, placement and clock     outline, placement, clock
+                    tree                             tree and base layers, and the
+                                                     layers M1, M8 and M9
+Exceptions          None                             None
+Cells added         At most 618                      None
+Cells moved         None                             None
+Cells removed       None                             None
+Cells resized       None                             None
+Core width          At most 124.416 um               At most 124.416 um
+==================  ===============================  ===============================
+
+The project's two checks below cover what sign-off does not measure, on the
+layouts named beside them.
+
+=============  ===========================  ==================================
+Check          Layouts                      Rule
+=============  ===========================  ==================================
+Spare check    Base and ECO 2               Every group complete, each spare's
+                                            centre within 3 um of its group
+                                            centre, every standard cell within
+                                            20 um of a group centre. In the
+                                            base, all spare inputs tied and
+                                            all outputs open
+Density check  Derivative, base and ECO 2,  Local density of each region at
+               final layouts                most 65%
+Held layers    ECO 2                        Every layer of the GDS but M2 to
+                                            M7 and V1 to V6 equal to the
+                                            base's
+=============  ===========================  ==================================
+
+The sign-off's comparison of M1 counts every V1 via, whose cut carries an M1
+enclosure, as a change of M1, so it can't hold M1 where a spare's M1 pin takes
+a new net. The held-layers check compares the masks themselves.
+
+The base runs the derivative's testbench and expectations. ECO 2's testbench
+is the locked testbench with ECO 1's patch and then ``eco/2/bench.patch``
+applied to a copy. The patch makes the reference model hold the count, adds
+the error-limit run (``+test=error_limit``) and
+changes only the expectations of ``ERR_COUNT`` and the ``ID`` version. It
+removes or widens no existing check. The sign-off takes at most twelve
+testbench runs, so the error-limit run follows the saturation run in one
+entry (``+test=saturation,error_limit``). The error-limit run drives the count to
+its limit with invalid descriptors of each kind (length, pointer and
+reserved). It reads ``ERR_COUNT`` and ``STATUS`` below the limit, at it and
+after further invalid descriptors, clears the sticky bits, and checks valid
+segments between and after them bit for bit. It then resets the core, reads
+the count as zero and reads the new ``ID``. Every testbench run passes on ECO
+2's RTL and final netlist. Four mutants of the change (the count wrapping
+again, holding at 0xFFFE, holding for one kind of error only, and the version
+left at 0x02) must each fail the error-limit run, which
+``checks/change_mutants.py`` checks.
+
+The runs record gives the spares used by type with their distance from the
+pins that they serve, the nets rerouted, the worst path through the change,
+the setup and hold slack at SS and FF before and after the change, and the
+mask layers that differ (run 19).

@@ -57,6 +57,15 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
                 compact, pass C
 18     48d053d  release 1.3,         +56.6       0      +12.4     0         0          3,452
                 compact, pass D
+19     none     ECO 2 trial 1 on     -411.2      n/a    +13.0     n/a       n/a        3,494
+                the first base
+19     a5887f8  ECO 2 trial 7 on     +34.9       0      +13.0     n/a       0          3,494
+                the frozen base
+19     62ac919  spare base,          +56.5       0      +12.4     0         0          3,494
+                sign-off, passed
+19     29789e6  ECO 2, sign-off      +38.2       0      +12.4     0         0          3,494
+                (open: frozen M1,
+                tool)
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
