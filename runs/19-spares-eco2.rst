@@ -297,6 +297,33 @@ and to its RTL (``make eco2-proofs OUTLINE=compact ECO=2``). The four mutants
 of the change each failed the error-limit run, and the unchanged RTL passed
 it (``make check-change-mutants OUTLINE=compact ECO=2``).
 
+Own checks seen failing
+=======================
+
+Each new check of the project was run once on a bad input, and failed. The
+lines below are from those runs.
+
+.. code-block:: text
+
+   spare check, one spare moved 4.4 um:
+     FAIL  distance   largest 4.38 um from a group centre, at most 3.0 um
+   spare check, one spare deleted:
+     FAIL  groups_complete  34 groups of 18, short or over: regfile aoi22 none
+   spare check, one unused spare's output connected:
+     FAIL  open_outputs  1 outputs of unused spares connected: spare_g09_buf_1/Y
+   spare check, group g12 left out of the table:
+     FAIL  reach  largest distance 30.45 um to a group centre, at most 20.0 um
+   density check, 40 cells more in the unroller:
+     FAIL  unroller  81.378  89.748  411.3  629.4  2571  65.3%
+   held-layers check, release 1.0's GDS against ECO 1's:
+     held_layers_check: FAIL: held layers changed: Gate_drawing ..., M1_drawing ...
+   change mutants, a fifth mutant that changes only white space:
+     change_mutants: FAIL: 4 of 5 mutants caught, and the unchanged RTL passes
+
+The spare check, the density check and the held-layers check also failed on
+a missing database or table and on an unparsed line, and the mutant check on
+a bench whose own RTL fails.
+
 Hand-off timing at the ports
 ============================
 

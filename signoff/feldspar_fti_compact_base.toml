@@ -118,7 +118,8 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 # The base is a stage on the derivative's final layout, rebuilt from committed
 # files. It adds the spare groups and routes their tie nets, and nothing else
-# moves, changes size or goes.
+# moves, changes size or goes. The spares need no except entry: an added cell
+# is no change of placement, and an entry that matches nothing fails.
 [frozen]
 start  = "build/compact/be/vt_recovery/vt_recovery.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
