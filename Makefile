@@ -301,6 +301,44 @@ signoff: views $(RTL) $(BENCH)
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Every design of the releases
+# ------------------------------------------------------------------------------
+# release-views rebuilds the hand-off views of all six designs from committed
+# files; release-signoff then runs `make signoff` and the release bars of each.
+# They run one design at a time, since the later designs start from the final
+# databases of the earlier ones and share their stamps. Every design runs, and
+# the last line counts them.
+RELEASE_DESIGNS := release-1.0: grade-1500:GRADE=1500 eco-1:ECO=1 compact:OUTLINE=compact \
+                   compact-base:OUTLINE=compact,BASE=spares compact-eco-2:OUTLINE=compact,ECO=2
+
+.PHONY: release-views release-signoff
+release-views:
+	@passed=0; failed=0; \
+	for design in $(RELEASE_DESIGNS); do \
+	  settings=$$(echo $${design#*:} | tr , ' '); \
+	  if $(MAKE) --no-print-directory $$settings views; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "design failed: $${design%%:*}"; fi; \
+	done; \
+	echo "$$passed built, $$failed failed"; \
+	test $$failed -eq 0
+
+release-signoff:
+	@passed=0; failed=0; \
+	for design in $(RELEASE_DESIGNS); do \
+	  settings=$$(echo $${design#*:} | tr , ' '); \
+	  if $(MAKE) --no-print-directory $$settings signoff && \
+	     $(MAKE) --no-print-directory $$settings release-bars; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "design failed: $${design%%:*}"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The release bars of one design, in a folder of their own
+.PHONY: release-bars
+release-bars: views
+	signoff run $(SIGNOFF_CFG) --release --out $(SIGNOFF_OUT)-release
+
 # Table of the release 1.0 signal pins, which a grade's layout takes; made
 # from the release 1.0 final DEF and committed
 .PHONY: pin-table

@@ -386,6 +386,8 @@ holds their own options lives in `tools/`.
 | `make ci` | The test command and what CI runs, for release 1.0, then for the 1.5 GHz grade, for ECO 1, for the compact derivative, its spare base and ECO 2: the function sign-off (lock, design, bench, coverage, mutants), the reference model's hand-computed cases, the flow through global placement with scan stitching, equivalence of that netlist with the RTL, the floorplan and reset checks, and the early sign-off run; for ECO 1 the flow step is the proofs of the ECO netlist and the ECO stage on release 1.0's rebuilt layout, and the floorplan check and early run take the ECO's database; for the derivative only the flow, the floorplan and pin checks and the early run, since its RTL and bench are ECO 1's; for the spare base its stage and early run; for ECO 2 the function sign-off, the model cases and the change's mutants, then its proofs, stage and early run |
 | `make` | The whole flow from RTL to the hand-off views |
 | `make signoff` | The whole flow, the sign-off command on every check, and the project's own checks |
+| `make release-views` | The hand-off views of all six designs, one after another: release 1.0, the 1.5 GHz grade, ECO 1, the compact derivative, its spare base and ECO 2 |
+| `make release-signoff` | For each of the six designs in turn, `make signoff` and then the release bars (`make release-bars` with the design's settings); the last line counts the designs that passed both |
 | `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode, in `build/be/views` |
 | `GRADE=1500` | Added to any target, builds the 1.5 GHz grade in `build/g1500`, from a copy of the RTL with `grades/1500/rtl.patch` applied |
 | `make check-footprint GRADE=1500` | Compares the grade's LEF abstract with release 1.0's |
