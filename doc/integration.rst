@@ -158,6 +158,18 @@ Paths      ``units.txt``,                  Worst setup path of every unit, in on
 The top times the block in both modes of the specification, section 10,
 each with its own SDC. The Liberty views model the func mode only.
 
+Each Liberty view is written with its own corner alone loaded, because with
+several corners loaded the fast view takes the slow corner's clock-to-output
+and hides hold misses at the top. In release 1.4's views of ECO 2, the
+rising delay from ``clk`` to ``out_start`` at the smallest load and slew
+reads 363.3 ps at SS, 257.3 ps at TT and 196.3 ps at FF (run 20). Where the
+top times the block flat, from the netlist and SPEF, hold inside a block has
+been read 4 to 6 ps worse than in the block's own timing (the sign-off
+command's guide "closing: tool traps between a stock flow and sign-off",
+section "asap7, at 20,000 cells and more"). Every design here
+signs off hold at FF with at least +10.9 ps (ECO 1) and at least +11.9 ps
+for the others, which leaves that margin.
+
 9. Speed grade 1.5 GHz
 ======================
 

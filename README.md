@@ -241,8 +241,10 @@ Of the spare base and ECO 2 in particular:
   base-layer ECO (integration notes, section 12).
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
-needed. Flat timing across a hierarchy does not apply, because the block is
-hardened as one level.
+needed. Flat timing across a hierarchy does not apply inside the block,
+because it is hardened as one level. A top that times it flat may read hold
+a few ps worse than the block's own sign-off; the integration notes, section
+8, give that margin against each design's hold slack.
 
 ## Release 1.1
 
