@@ -66,6 +66,16 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 19     29789e6  ECO 2, sign-off      +38.2       0      +12.4     0         0          3,494
                 (open: frozen M1,
                 tool)
+20     2baae93  release 1.4, 941 ps  +61.5       0      +11.9     0         0          3,404
+20     2baae93  release 1.4, 666 ps  +22.2       0      +12.3     0         0          3,460
+20     2baae93  release 1.4, ECO 1   +61.5       0      +10.9     0         0          3,453
+20     2baae93  release 1.4,         +56.6       0      +12.4     0         0          3,452
+                compact, pass D
+20     2baae93  release 1.4, spare   +56.5       0      +12.4     0         0          3,494
+                base
+20     2baae93  release 1.4, ECO 2   +38.2       0      +12.4     0         0          3,494
+                (open: frozen M1,
+                tool)
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -107,6 +117,13 @@ gives.
 
 Run 18 signed off all four designs from clean checkouts, each to the final
 DEF of its own run, the derivative at pass C and again at pass D.
+
+Run 19 is the spare base (``OUTLINE=compact BASE=spares``) and metal-only
+ECO 2 on it (``OUTLINE=compact ECO=2``), with the trial of ECO 2 on the
+candidate bases. Run 20 rebuilt and signed off all six designs from one
+clean checkout with ``make release-views`` and ``make release-signoff``,
+each to the final DEF of its own run, with ECO 2's frozen M1 item still
+open.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -33,7 +33,9 @@ the compact derivative (941 ps, its own outline goals) from run 17 at
 commit 13e6352, and the spare base and ECO 2 (941 ps, the derivative's limits)
 from run 19 at commits 62ac919 and 29789e6, all in `runs/`. Run 14 repeated the first two from a clean
 checkout of release 1.1, run 16 the first three from a clean checkout of
-release 1.2, and run 18 all four from clean checkouts of release 1.3. ECO 1's,
+release 1.2, run 18 all four from clean checkouts of release 1.3, and run
+20 all six from one clean checkout of commit 2baae93, each to the final DEF
+of its own run. ECO 1's,
 the derivative's, the base's and ECO 2's targets are release 1.0's but for
 the rows marked as their own.
 
@@ -139,6 +141,19 @@ the two GDS files differ only in M2 to M7 and V1 to V6, so the M1, M8, M9 and
 base-layer masks are the base's. `make signoff OUTLINE=compact ECO=2` ends in
 SIGNOFF OPEN with every own check passing, among them the mutants of the
 change, and its release bars, which allow nothing open, were not run (run 19).
+The item was tried again with version 1.6d of the sign-off command in run 20
+and found the same 32 vias.
+
+Release 1.4 was rebuilt and signed off from one clean checkout of commit
+2baae93 on a new machine with an empty build folder (run 20): `make
+release-views` rebuilt all six designs to the final DEFs of runs 08, 13, 15,
+17 and 19, and `make release-signoff` passed `make signoff` and the release
+bars for release 1.0, the grade, ECO 1, the derivative and the spare base,
+each with every own check passing. For ECO 2 it ended as the item above
+says: SIGNOFF OPEN with every own check passing, and its release bars in
+SIGNOFF FAIL on that item alone. `make ci`, which covers all six designs
+through their early sign-off runs, passed in a fresh clone of the same commit
+with an empty HOME: 28 passed, 0 failed, in 16 minutes.
 
 Known weaknesses and open points:
 
@@ -351,7 +366,9 @@ Its final layout is the one that goes to the base masks. ECO 2 makes
 changes are patches in `eco/2/` on top of ECO 1's. Its layout is computed
 from the base's netlist and the ECO's synthesis by `flow/spare_eco.py`, mapped
 onto 13 spares and reconnected in metal by `flow/metal_eco.tcl`, which moves,
-adds and removes no cell (run 19).
+adds and removes no cell (run 19). `make release-views` builds the views of
+all six designs of the release, and `make release-signoff` signs them off
+one after another, with the release bars of each (run 20).
 
 | View | Spare base | ECO 2 |
 |---|---|---|
