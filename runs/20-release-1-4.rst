@@ -99,9 +99,9 @@ ECO 2's frozen M1 item, tried again
 ===================================
 
 The pending row of ECO 2's frozen M1 item has a reason that starts with
-'tool:', and such a row is tried again with each new version of the sign-off
-command. With version 1.6d the item fails as in run 19, on the same 32
-changes, each a VIA12 on a net that the change connects:
+'tool:', and such a row is tried again whenever the sign-off command may have
+changed. This run tried it with version 1.6d, and the item fails as in run
+19, on the same 32 changes, each a VIA12 on a net that the change connects:
 
 .. code-block:: text
 
