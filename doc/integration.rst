@@ -448,3 +448,92 @@ ECO 2 spare checks     ``make check-spares check-density OUTLINE=compact
                        ECO=2``
 ECO 2 sign-off         ``make signoff OUTLINE=compact ECO=2``
 =====================  ============================================================
+
+13. Power by component
+======================
+
+The sign-off power check computes the power of every instance of the final
+netlist at TT in the func mode, with the extracted parasitics and the
+activity of the testbench's workload run on that netlist. The workload sends
+16 segments of 512 words back to back at full throughput, with ``clk`` at the
+design's signed-off period and ``ring_clk`` at 10 ns. The instances are
+summed in four classes, which agree with the sign-off's own split into
+sequential, combinational and clock power.
+
+========================  ==================================================
+Class                     Instances
+========================  ==================================================
+Macros                    The six SRAM macros, four ``fakeram7_256x32`` and
+                          two ``fakeram_256x128``, by their Liberty views
+Flip-flops                Every scan flip-flop
+Combinational cells       Every other logic cell, including the hold
+                          buffers and the tie cells
+Clock buffers and gates   The clock tree buffers and the clock gates (ICGs)
+========================  ==================================================
+
+The power of each class is listed below in mW for every design. The table
+total is the sum of the instance table. The sign-off figure is that total
+plus the specification's macro power (4 mW for each 256x32 macro and 9 mW for
+each 256x128 macro, 34 mW in all, and 5.7 and 12.8 mW, 48.4 mW in all, for
+the 1.5 GHz grade), which the sign-off command adds to each macro instance.
+The budget column is the sum that the top level should use, as explained
+below.
+
+==================  ======  ======  ======  ======  ======  ========  ========  ======
+Design              Macros  Flops   Comb.   Clock   Table   Spec.     Sign-off  Budget
+                                                    total   macros    figure
+==================  ======  ======  ======  ======  ======  ========  ========  ======
+Release 1.0         17.94   4.64    3.52    1.53    27.62   34.0      61.62     43.68
+1.5 GHz grade       25.02   6.19    4.54    2.19    37.94   48.4      86.34     61.32
+ECO 1               17.94   4.67    3.53    1.54    27.67   34.0      61.67     43.74
+Compact derivative  17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.79
+Spare base          17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.80
+ECO 2               17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.80
+==================  ======  ======  ======  ======  ======  ========  ========  ======
+
+Each sign-off figure equals the design's recorded sign-off power in the runs
+record to within 0.1 uW. The instance tables are those of a build of commit
+ca349bf, whose design files are those of run 20, made with version 1.6d of
+the sign-off command. They were read from the sign-off folders listed below.
+
+==================  =========================================================
+Design              Instance table
+==================  =========================================================
+Release 1.0         ``build/signoff/feldspar_fti/power/instances.tsv``, from
+                    ``make signoff``
+1.5 GHz grade       ``build/g1500/signoff/feldspar_fti_1500/power/
+                    instances.tsv``, from ``make signoff GRADE=1500``
+ECO 1               ``build/eco1/signoff/feldspar_fti_eco1/power/
+                    instances.tsv``, from ``make signoff ECO=1``
+Compact derivative  ``build/compact/signoff-power/power/instances.tsv``, from
+                    ``signoff run signoff/feldspar_fti_compact.toml --only
+                    power``
+Spare base          ``build/compact/base/signoff-power/power/instances.tsv``,
+                    from ``signoff run signoff/feldspar_fti_compact_base.toml
+                    --only power``
+ECO 2               ``build/compact/eco2/signoff/feldspar_fti_compact_eco2/
+                    power/instances.tsv``, from ``make signoff
+                    OUTLINE=compact ECO=2``
+==================  =========================================================
+
+The macros' Liberty views give each macro a clock-pin energy of 1.345 pJ per
+edge, 0.013 pJ for each transition of a signal pin and a leakage of
+128.9 uW, the same for both sizes. The workload toggles every macro's clock pin in every cycle,
+so each macro draws 2.86 mW at 941 ps (4.04 mW at 666 ps) and 0.13 mW of
+leakage, with less than 0.004 mW of output switching. The cells' own leakage
+at TT is below 0.01 mW, so nearly all of the 0.78 mW of leakage in the
+sign-off report is the macros'.
+
+The sign-off figure thus counts each macro twice, once by its Liberty view
+and once at the specification's power. The top level should budget the
+standard cells from the instance table and the macros at the specification's
+power, which is the budget column. This is 43.7 mW for each instance of
+release 1.0, ECO 1, the derivative, the base and ECO 2, and 61.3 mW for each
+instance of the 1.5 GHz grade, or 175 mW and 245 mW for four instances. The Liberty
+views' macro power is left out of that sum because it is a placeholder that
+does not depend on the macro's size and hardly on its accesses. The sign-off figure is an
+upper bound, and it is the power at which the block's static drop was
+analysed. Both sums are estimates, because the SRAMs have only typical
+views and take their power from the specification's figure for the drop
+analysis, and because the activity comes from a run without cell delays,
+which leaves out glitch power.
