@@ -21,13 +21,11 @@ endif
 # ------------------------------------------------------------------------------
 # Functional ECO
 # ------------------------------------------------------------------------------
-# ECO=1 builds functional ECO 1 on the release 1.0 layout, in a build folder of
-# its own. It applies to release 1.0 only.
+# ECO=1 builds functional ECO 1 on the release 1.0 layout, and GRADE=1500 ECO=3
+# builds functional ECO 3 on the grade's, each in a build folder of its own.
+# Each ECO's settings name the layout that it applies to.
 ECO ?=
 ifneq ($(ECO),)
-ifneq ($(GRADE),)
-$(error ECO $(ECO) applies to a released layout, not to GRADE=$(GRADE))
-endif
 ifeq ($(OUTLINE),)
 include eco/$(ECO)/eco.mk
 endif
@@ -256,14 +254,21 @@ CI_BASE_STEPS   := ci-flow ci-early
 CI_COMPACT_ECOS ?= 2
 CI_METAL_STEPS  := ci-function ci-model check-change-mutants ci-flow ci-early
 
+# A functional ECO on the 1.5 GHz grade runs the same steps as the metal-only
+# ECO, its stage included.
+CI_GRADE_ECOS      ?= 3
+CI_GRADE_ECO_STEPS := ci-function ci-model check-change-mutants ci-flow ci-early
+
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix grade$(grade):,$(CI_STEPS))) \
 	            $(foreach eco,$(CI_ECOS),$(addprefix eco$(eco):,$(CI_STEPS))) \
 	            $(foreach outline,$(CI_OUTLINES),$(addprefix outline-$(outline):,$(CI_OUTLINE_STEPS))) \
 	            $(foreach base,$(CI_BASES),$(addprefix compact-BASE=$(base):,$(CI_BASE_STEPS))) \
-	            $(foreach eco,$(CI_COMPACT_ECOS),$(addprefix compact-ECO=$(eco):,$(CI_METAL_STEPS))); do \
+	            $(foreach eco,$(CI_COMPACT_ECOS),$(addprefix compact-ECO=$(eco):,$(CI_METAL_STEPS))) \
+	            $(foreach eco,$(CI_GRADE_ECOS),$(addprefix grade-eco$(eco):,$(CI_GRADE_ECO_STEPS))); do \
 	  case $$step in \
+	    grade-eco*:*) prefix=$${step%%:*}; settings="GRADE=1500 ECO=$${prefix#grade-eco}" ;; \
 	    grade*:*)   prefix=$${step%%:*}; settings="GRADE=$${prefix#grade}" ;; \
 	    eco*:*)     prefix=$${step%%:*}; settings="ECO=$${prefix#eco}" ;; \
 	    outline-*:*) prefix=$${step%%:*}; settings="OUTLINE=$${prefix#outline-}" ;; \
@@ -304,13 +309,14 @@ signoff: views $(RTL) $(BENCH)
 # ------------------------------------------------------------------------------
 # Every design of the releases
 # ------------------------------------------------------------------------------
-# release-views rebuilds the hand-off views of all six designs from committed
+# release-views rebuilds the hand-off views of all seven designs from committed
 # files; release-signoff then runs `make signoff` and the release bars of each.
 # They run one design at a time, since the later designs start from the final
 # databases of the earlier ones and share their stamps. Every design runs, and
 # the last line counts them.
 RELEASE_DESIGNS := release-1.0: grade-1500:GRADE=1500 eco-1:ECO=1 compact:OUTLINE=compact \
-                   compact-base:OUTLINE=compact,BASE=spares compact-eco-2:OUTLINE=compact,ECO=2
+                   compact-base:OUTLINE=compact,BASE=spares compact-eco-2:OUTLINE=compact,ECO=2 \
+                   grade-eco-3:GRADE=1500,ECO=3
 
 .PHONY: release-views release-signoff
 release-views:

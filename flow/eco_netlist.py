@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# eco_netlist.py : netlist change of functional ECO 1
+# eco_netlist.py : netlist change of a functional ECO
 # ==============================================================================
 
 import argparse
 import os
+import random
 import re
 import sys
 from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_eco  # noqa: E402
 
 PREFIX = "eco1_"
 REGISTER = re.compile(r"^(DFFHQN|SDFH)x(\d)_ASAP7_75t_(R|L|SL)$")
@@ -305,6 +309,7 @@ class Delta:
         self.clock = []
         self.scan = []
         self.removed = []
+        self.taps = []
 
     def net(self, name):
         release = self.release
@@ -342,12 +347,33 @@ class Delta:
 # of registers, clock gates and macros, input ports and constants, which are
 # then taken from the release netlist.
 class ConeCopy:
-    def __init__(self, synth, delta, new_registers):
+    def __init__(self, synth, delta, new_registers, timing=None, tap_slack=None):
         self.synth = synth
         self.delta = delta
         self.release = delta.release
         self.new_registers = new_registers
         self.net_map = {}
+        self.timing = timing
+        self.tap_slack = tap_slack
+        self.tapped = {}
+
+    # A start net with little setup slack takes no new load of its own: the
+    # cone reads it through the smallest buffer, placed at its driver.
+    def tap(self, net):
+        if self.timing is None:
+            return net
+        if net not in self.timing:
+            fail(f"no setup slack for start net {net}")
+        if self.timing[net] >= self.tap_slack:
+            return net
+        if net not in self.tapped:
+            driver = self.release.driver.get(net)
+            if driver is None or driver[0] == "port":
+                fail(f"start net {net} has {self.timing[net]} ps of slack and no cell driver")
+            name = "tap_" + re.sub(r"\\?\[(\d+)\\?\]", r"_\1", net).lstrip("_")
+            self.tapped[net] = self.delta.gate(name, "BUFx2_ASAP7_75t_R", "tap", A=net)
+            self.delta.taps.append((PREFIX + name, driver[0], net, self.timing[net]))
+        return self.tapped[net]
 
     def new_net(self, net):
         return self.delta.net(PREFIX + "net_" + re.sub(r"\\?\[(\d+)\\?\]", r"_\1", net).lstrip("_"))
@@ -362,16 +388,16 @@ class ConeCopy:
             fail(f"{self.synth.path}: net {net} has no driver")
         name, pin = driver
         if name == "port":
-            mapped = self.release.port_net(net)
+            mapped = self.tap(self.release.port_net(net))
         else:
             kind = self.synth.kind(name)
             if kind == "register" and base_name(name) in self.new_registers:
                 mapped = self.new_net(net)
             elif kind == "register":
                 release_name = self.release.register(base_name(name))
-                mapped = self.release.pin_net(release_name, pin)
+                mapped = self.tap(self.release.pin_net(release_name, pin))
             elif kind in ("clock gate", "macro"):
-                mapped = self.release.pin_net(name, pin)
+                mapped = self.tap(self.release.pin_net(name, pin))
             else:
                 mapped = self.copy(name, pin, net)
         self.net_map[net] = mapped
@@ -418,8 +444,9 @@ def clock_root(synth, release, net):
     return release.pin_net(name, "GCLK"), domain
 
 
-def add_registers(synth, release, delta, new_registers):
-    cones = ConeCopy(synth, delta, new_registers)
+def add_registers(synth, release, delta, new_registers, timing=None, tap_slack=None, own_inputs=()):
+    cones = ConeCopy(synth, delta, new_registers, timing, tap_slack)
+    delta.tap = cones.tap
     if release.ports.get("scan_en") != "input":
         fail(f"{release.path}: no scan_en port")
     new_outputs = {}
@@ -436,7 +463,8 @@ def add_registers(synth, release, delta, new_registers):
         name = synth.register(base)
         source = synth.cells[name]
         cell = delta.cells[name]
-        cell.pins["D"] = cones.map(source.pins["D"])
+        if base not in own_inputs:
+            cell.pins["D"] = cones.map(source.pins["D"])
         root, domain = clock_root(synth, release, source.pins["CLK"])
         cell.pins["CLK"] = root
         cell.pins["SE"] = "scan_en"
@@ -452,7 +480,7 @@ def bit(name, index):
     return f"{name}\\[{index}\\]"
 
 
-def add_terms(release, delta, new_outputs):
+def add_terms(release, delta, new_outputs, id_bits=None):
     def register_output(base):
         return release.pin_net(release.register(base), "QN")
 
@@ -498,8 +526,10 @@ def add_terms(release, delta, new_outputs):
                             A=read, B=select_saturated)
 
     # Frame register: read data
-    # Every changed bit read 0 before, so the new value is ORed in, except
-    # the version's bit 8, which an ID read now clears.
+    # Every changed bit read 0 before, so the new value is ORed in. ECO 1's
+    # version clears bit 8 and sets bit 9 of an ID read; ECO 3's sets bits 9
+    # and 12 and keeps bit 8.
+    id_set, id_cleared = id_bits if id_bits else ({9}, {8})
     for index in range(32):
         if index < 16:
             source = new_output(bit("u_snapshot_ring.saturated_count", index))
@@ -512,9 +542,9 @@ def add_terms(release, delta, new_outputs):
             sticky = gate("frame_sticky_4", "NOR2x1_ASAP7_75t_R", "term",
                           A=read_status_n, B=new_output(bit("u_regfile.sticky", 4)))
             data = gate(f"frame_data_{index}", "OR3x1_ASAP7_75t_R", "term", A=old, B=value, C=sticky)
-        elif index == 8:
+        elif index in id_cleared:
             data = gate(f"frame_data_{index}", "AO21x1_ASAP7_75t_R", "term", A1=old, A2=read_id_n, B=value)
-        elif index == 9:
+        elif index in id_set:
             data = gate(f"frame_data_{index}", "OR3x1_ASAP7_75t_R", "term", A=old, B=read_id, C=value)
         else:
             data = gate(f"frame_data_{index}", "OR2x2_ASAP7_75t_R", "term", A=old, B=value)
@@ -530,6 +560,211 @@ def add_terms(release, delta, new_outputs):
     enable = gate("control_load", "OR2x2_ASAP7_75t_R", "term",
                   A=release.pin_net(control_gate, "ENA"), B=set_saturated)
     delta.move(control_gate, "ENA", enable)
+
+
+# ------------------------------------------------------------------------------
+# Error count hold (ECO 3)
+# ------------------------------------------------------------------------------
+# The count's enable is the net whose loads reach the D pins of all sixteen
+# count registers and nothing else, taken as far back as that holds. The
+# descriptor term ahead of it reaches the count through a copy of its last
+# gate that also takes the full register, so the hold adds no stage after
+# the late term. The full register is set from the count's outputs and the
+# same term, not from a copy of the term's cone.
+def fanout_sinks(netlist, net, limit=4000):
+    sinks = set()
+    nets = [net]
+    seen = set()
+    while nets:
+        current = nets.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            return {("many", "")}
+        for name, pin in netlist.loads.get(current, []):
+            if netlist.kind(name) == "logic":
+                for out_pin, out_net in netlist.cells[name].pins.items():
+                    if netlist.library[netlist.cells[name].master]["pins"][out_pin] == "OUTPUT":
+                        nets.append(out_net)
+            else:
+                sinks.add((name, pin))
+    for port, kind in netlist.ports.items():
+        if kind == "output" and any(bit in seen for bit in netlist.bits(port)):
+            sinks.add(("port", port))
+    return sinks
+
+
+def count_enable(release, count):
+    registers = [release.register(bit(count, index)) for index in range(16)]
+    wanted = {(name, "D") for name in registers}
+
+    def only_count(net):
+        sinks = fanout_sinks(release, net)
+        return sinks == wanted
+
+    candidates = set()
+    nets = [release.pin_net(name, "D") for name in registers]
+    seen = set()
+    for _ in range(6):
+        following = []
+        for net in nets:
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = release.driver.get(net)
+            if driver is None or driver[0] == "port" or release.kind(driver[0]) != "logic":
+                continue
+            cell = release.cells[driver[0]]
+            for pin, input_net in cell.pins.items():
+                if release.library[cell.master]["pins"][pin] == "INPUT":
+                    following.append(input_net)
+                    if only_count(input_net):
+                        candidates.add(input_net)
+        nets = following
+
+    enables = []
+    for net in candidates:
+        name, _ = release.driver[net]
+        cell = release.cells[name]
+        inputs = [input_net for pin, input_net in cell.pins.items()
+                  if release.library[cell.master]["pins"][pin] == "INPUT"]
+        if not any(input_net in candidates for input_net in inputs):
+            enables.append(net)
+    if len(enables) != 1:
+        fail(f"the enable of {count} is not one net: {sorted(enables)}")
+    return enables[0]
+
+
+RESET_SOURCES = {"u_core_reset_sync.stable", "test_mode", "rst_n"}
+WORD = (1 << 64) - 1
+
+
+def support(netlist, net, seen=None):
+    """Registers and input ports in the fan-in cone of a net, by base name."""
+    if seen is None:
+        seen = set()
+    if net in seen:
+        return set()
+    seen.add(net)
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return {net}
+    name, _ = driver
+    if name == "port":
+        return {re.sub(r"\[\d+\]$", "", net)}
+    if netlist.kind(name) != "logic":
+        return {base_name(name)}
+    cell = netlist.cells[name]
+    found = set()
+    for pin, input_net in cell.pins.items():
+        if netlist.library[cell.master]["pins"][pin] == "INPUT":
+            found |= support(netlist, input_net, seen)
+    return found
+
+
+def evaluate(netlist, functions, net, values):
+    """Value of a net over 64 random cases, from the leaves given or drawn."""
+    if net in values:
+        return values[net]
+    driver = netlist.driver.get(net)
+    if driver is None or driver[0] == "port" or netlist.kind(driver[0]) != "logic":
+        values[net] = random.getrandbits(64)
+        return values[net]
+    name, pin = driver
+    cell = netlist.cells[name]
+    if cell.master not in functions or pin not in functions[cell.master]["compiled"]:
+        fail(f"no function for {cell.master}/{pin}")
+    inputs = {input_pin: evaluate(netlist, functions, input_net, values)
+              for input_pin, input_net in cell.pins.items()
+              if netlist.library[cell.master]["pins"][input_pin] == "INPUT"}
+    values[net] = functions[cell.master]["compiled"][pin][1](inputs, 0, WORD) & WORD
+    return values[net]
+
+
+def full_register(delta, base):
+    names = [name for name, cell in delta.cells.items()
+             if delta.purpose[name] == "register" and base_name(name) == base]
+    if len(names) != 1:
+        fail(f"no new register {base}")
+    return names[0]
+
+
+def add_count_hold(release, delta, new_outputs, count, full, functions):
+    enable = count_enable(release, count)
+    name, _ = release.driver[enable]
+    cell = release.cells[name]
+    if not re.match(r"^AND2x\d+_ASAP7_75t_", cell.master):
+        fail(f"the enable {enable} of {count} comes from {cell.master}, not an AND2")
+    if full not in new_outputs:
+        fail(f"no new register {full}")
+
+    # One input of the gate is the core reset, the other the descriptor term
+    resets = [pin for pin in ("A", "B") if support(release, cell.pins[pin]) <= RESET_SOURCES]
+    if len(resets) != 1:
+        fail(f"{name}: {len(resets)} inputs come from the core reset alone")
+    term = cell.pins["B" if resets[0] == "A" else "A"]
+    reset = cell.pins[resets[0]]
+
+    # The enable holds the count at one value and counts at the other: the
+    # register keeps its value (D equal to the complement of QN) in every case
+    register = release.register(bit(count, 0))
+    output = release.pin_net(register, "QN")
+    holds = []
+    for value in (0, WORD):
+        values = {enable: value}
+        state = evaluate(release, functions, output, {})
+        values[output] = state
+        next_state = evaluate(release, functions, release.pin_net(register, "D"), values)
+        holds.append(next_state == ~state & WORD)
+    # The term's last gate is copied with the full register as one more
+    # input, so the hold adds no stage after the late descriptor term
+    driver, _ = release.driver[term]
+    source = release.cells[driver]
+    inputs = [delta.tap(source.pins[pin]) for pin in ("A", "B")]
+    full_high = delta.gate("count_full", "INVx1_ASAP7_75t_R", "term", A=new_outputs[full])
+    if holds == [False, True] and re.match(r"^OR2x\d+_", source.master):
+        held = delta.gate("count_hold", "OR3x1_ASAP7_75t_R", "term", A=inputs[0], B=inputs[1], C=full_high)
+        polarity = "holds the count while high"
+    elif holds == [True, False] and re.match(r"^AND2x\d+_", source.master):
+        held = delta.gate("count_hold", "AND3x1_ASAP7_75t_R", "term", A=inputs[0], B=inputs[1],
+                          C=new_outputs[full])
+        polarity = "counts while high"
+    else:
+        fail(f"the enable {enable} of {count} neither holds nor counts alone, or its term is not "
+             f"a two-input gate of the right kind ({source.master})")
+
+    # Every load of the descriptor term whose cone reaches the count alone
+    wanted = {(release.register(bit(count, index)), "D") for index in range(16)}
+    moved = []
+    for load, pin in list(release.loads[term]):
+        outputs = [net for out_pin, net in release.cells[load].pins.items()
+                   if release.library[release.cells[load].master]["pins"][out_pin] == "OUTPUT"]
+        if all(fanout_sinks(release, net) <= wanted for net in outputs):
+            delta.move(load, pin, held)
+            moved.append(f"{load}/{pin}")
+    if name not in [entry.split("/")[0] for entry in moved]:
+        fail(f"{name} does not read the held term")
+
+    # The full register is set as the count steps from 0xFFFE, from the
+    # count's outputs and the same descriptor term, and cleared by the reset
+    outputs = [delta.tap(release.pin_net(release.register(bit(count, index)), "QN")) for index in range(16)]
+    ones = [delta.gate(f"count_ones_{group}", "NOR4xp75_ASAP7_75t_R", "term",
+                       **dict(zip("ABCD", outputs[1 + 4 * group:5 + 4 * group])))
+            for group in range(3)]
+    ones.append(delta.gate("count_ones_3", "NOR3x1_ASAP7_75t_R", "term",
+                           A=outputs[13], B=outputs[14], C=outputs[15]))
+    at_last = delta.gate("count_at_last", "AND5x1_ASAP7_75t_R", "term",
+                         A=outputs[0], B=ones[0], C=ones[1], D=ones[2], E=ones[3])
+    if polarity.startswith("holds"):
+        active = delta.gate("count_step", "INVx1_ASAP7_75t_R", "term", A=delta.tap(term))
+    else:
+        active = delta.tap(term)
+    stepping = delta.gate("count_last_step", "AND2x2_ASAP7_75t_R", "term", A=active, B=at_last)
+    delta.cells[full_register(delta, full)].pins["D"] = \
+        delta.gate("count_full_next", "OA21x2_ASAP7_75t_R", "term", A1=full_high, A2=stepping,
+                   B=delta.tap(reset))
+    return enable, term, polarity, moved
 
 
 # ------------------------------------------------------------------------------
@@ -568,20 +803,32 @@ def write_delta(path, delta, sources):
 
     lines.append("# Cells removed")
     lines.append("set eco_removed {" + " ".join(tcl_word(name) for name in delta.removed) + "}")
+
+    if delta.taps:
+        lines.append("")
+        lines.append("# Buffers on start nets with little setup slack, and the cell they go beside")
+        lines.append("set eco_taps {")
+        lines += [f"    {{{tcl_word(name)} {tcl_word(driver)}}}" for name, driver, _, _ in delta.taps]
+        lines.append("}")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 def write_netlist(path, release, delta, sources):
     edits = []
+    moved = defaultdict(list)
     for name, pin, net, old in delta.reconnect:
+        moved[name].append((pin, net, old))
+    for name, pins in moved.items():
         cell = release.cells[name]
         text = release.text[cell.start:cell.end]
-        pattern = re.compile(r"\.%s\(\s*%s\s*\)" % (re.escape(pin), re.escape(verilog_name(old).strip())))
-        found = pattern.findall(text)
-        if len(found) != 1:
-            fail(f"{release.path}: pin {pin} of {name} not found once on {old}")
-        edits.append((cell.start, cell.end, pattern.sub(f".{pin}({verilog_name(net)})", text)))
+        for pin, net, old in pins:
+            pattern = re.compile(r"\.%s\(\s*%s\s*\)" % (re.escape(pin), re.escape(verilog_name(old).strip())))
+            found = pattern.findall(text)
+            if len(found) != 1:
+                fail(f"{release.path}: pin {pin} of {name} not found once on {old}")
+            text = pattern.sub(f".{pin}({verilog_name(net)})", text)
+        edits.append((cell.start, cell.end, text))
     for name in delta.removed:
         cell = release.cells[name]
         edits.append((cell.start, cell.end, ""))
@@ -613,18 +860,19 @@ def write_netlist(path, release, delta, sources):
         handle.write(text)
 
 
-def write_report(path, delta, new_registers, sources):
-    lines = ["Functional ECO 1 netlist change",
+def write_report(path, delta, new_registers, sources, change, notes):
+    lines = [f"Functional ECO {change} netlist change",
              f"Generated by flow/eco_netlist.py from {', '.join(sources)}.", ""]
 
     counts = Counter((delta.purpose[name], cell.master) for name, cell in delta.cells.items())
     lines.append(f"Cells added: {len(delta.cells)}")
     lines.append(f"  {'purpose':<10} {'master':<26} {'count':>5}")
-    for purpose in ("register", "cone", "term"):
+    purposes = ("register", "cone", "term", "tap") if delta.taps else ("register", "cone", "term")
+    for purpose in purposes:
         for (kind, master), count in sorted(counts.items()):
             if kind == purpose:
                 lines.append(f"  {purpose:<10} {master:<26} {count:>5}")
-    for purpose in ("register", "cone", "term"):
+    for purpose in purposes:
         total = sum(count for (kind, _), count in counts.items() if kind == purpose)
         lines.append(f"  {purpose:<10} {'total':<26} {total:>5}")
     lines.append("")
@@ -642,10 +890,31 @@ def write_report(path, delta, new_registers, sources):
     for (name, root), (_, domain) in zip(delta.clock, delta.scan):
         lines.append(f"  {name:<52} {delta.cells[name].master:<20} {domain:<9} {root}")
     lines.append("")
+    if delta.taps:
+        lines.append(f"Start nets read through a buffer at their driver: {len(delta.taps)}")
+        for name, driver, net, slack in delta.taps:
+            lines.append(f"  {net:<52} {slack:>7.1f} ps  {driver}")
+        lines.append("")
+    lines += notes
     lines.append("The delta leaves the new flops' SI open for the chain stitch. eco.v ties")
-    lines.append("them low by one more cell, eco1_scan_in_tie, so that the proofs can read it.")
+    lines.append(f"them low by one more cell, {PREFIX}scan_in_tie, so that the proofs can read it.")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def read_timing(path):
+    timing = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 3:
+                fail(f"{path}: line not understood: {line.strip()}")
+            timing[words[0]] = float(words[2])
+    if not timing:
+        fail(f"{path}: no nets")
+    return timing
 
 
 # ------------------------------------------------------------------------------
@@ -658,8 +927,21 @@ def main():
     parser.add_argument("--eco-synth", required=True, help="ECO synthesis netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--change", type=int, choices=(1, 3), default=1)
+    parser.add_argument("--timing", help="setup slack of the start's nets at SS")
+    parser.add_argument("--tap-slack", type=float, help="least slack of a start net that takes a new load (ps)")
+    parser.add_argument("--liberty", nargs="+", help="cell functions, for the error count's enable")
     args = parser.parse_args()
 
+    global PREFIX
+    PREFIX = f"eco{args.change}_"
+    timing = None
+    if args.change == 3:
+        if args.timing is None or args.tap_slack is None or not args.liberty:
+            fail("ECO 3 needs --timing, --tap-slack and --liberty")
+        timing = read_timing(args.timing)
+
+    random.seed(1)
     library = read_lef(args.lef)
     release = Netlist(args.release, library)
     release_synth = Netlist(args.release_synth, library)
@@ -679,13 +961,24 @@ def main():
     new_registers = set(synth.registers) - old_registers
 
     delta = Delta(release)
-    new_outputs = add_registers(synth, release, delta, new_registers)
-    add_terms(release, delta, new_outputs)
+    own_inputs = {"u_snapshot_core.error_full"} if args.change == 3 else set()
+    new_outputs = add_registers(synth, release, delta, new_registers, timing, args.tap_slack, own_inputs)
+    notes = []
+    if args.change == 1:
+        add_terms(release, delta, new_outputs)
+    else:
+        add_terms(release, delta, new_outputs, id_bits=({9, 12}, set()))
+        functions = spare_eco.parse_liberty(args.liberty)
+        spare_eco.compile_functions(functions)
+        enable, term, polarity, moved = add_count_hold(release, delta, new_outputs, "u_snapshot_core.error_count",
+                                                       "u_snapshot_core.error_full", functions)
+        notes += [f"Error count enable: {enable} ({polarity}). Its descriptor term {term} takes the",
+                  f"full register in one gate ahead of the count's pins: {', '.join(moved)}.", ""]
 
     os.makedirs(args.out, exist_ok=True)
     write_delta(os.path.join(args.out, "delta.tcl"), delta, sources)
     write_netlist(os.path.join(args.out, "eco.v"), release, delta, sources)
-    write_report(os.path.join(args.out, "report.txt"), delta, new_registers, sources)
+    write_report(os.path.join(args.out, "report.txt"), delta, new_registers, sources, args.change, notes)
     print(f"eco_netlist: {len(new_registers)} new registers, {len(delta.cells)} cells and "
           f"{len(delta.nets)} nets added, {len(delta.reconnect)} pins moved, "
           f"{len(delta.removed)} cells removed")

@@ -6,6 +6,9 @@ source [file dirname [info script]]/backend.tcl
 load_stage $::env(INPUT) 1
 source $::env(DELTA)
 
+# Stage name, which prefixes every result file
+set eco [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -60,8 +63,8 @@ proc net_pins {block} {
 # ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
-extract_wires eco1_before
-report_stage eco1_before
+extract_wires ${eco}_before
+report_stage ${eco}_before
 set before [stage_figures before]
 
 remove_fillers
@@ -444,6 +447,18 @@ proc insert_ahead {inst next} {
     $si connect [output_net $inst]
 }
 
+# A flop clocked through an inverter is the falling-edge stage of a reset
+# synchronizer, whose scan successor must stay a start flop.
+proc falling_edge {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 dict for {name item} $dealt {
     lassign $item k inst
     set chain [dict get $chains $k]
@@ -455,15 +470,18 @@ dict for {name item} $dealt {
         set prev  [expr {$at > 0 ? [distance [lindex $chain [expr {$at - 1}]] $here] : 0}]
         set cost_ahead [expr {($at > 0 ? [distance [lindex $chain [expr {$at - 1}]] $inst] : 0) + $d - $prev}]
         set cost_after [expr {$d + [distance $inst $after] - [distance $here $after]}]
-        if {$cost_after < $cost_ahead} {
+        if {$cost_after < $cost_ahead || ($at > 0 && [falling_edge [lindex $chain [expr {$at - 1}]]])} {
             set ahead [expr {$at + 1}]
         }
+    }
+    if {$ahead > 0 && [falling_edge [lindex $chain [expr {$ahead - 1}]]]} {
+        error "functional_eco: $name would follow the falling-edge flop [[lindex $chain [expr {$ahead - 1}]] getName]"
     }
     insert_ahead $inst [lindex $chain $ahead]
     dict set chains $k [linsert $chain $ahead $inst]
 }
 
-set scan_table [open $stage_dir/eco1_chains.txt w]
+set scan_table [open $stage_dir/${eco}_chains.txt w]
 puts $scan_table [format "%-6s %-9s %6s %6s" chain clock before after]
 foreach k [lsort -integer [dict keys $chains]] {
     set added 0
@@ -498,9 +516,9 @@ foreach inst [$block getInsts] {
 }
 
 proc legalize {} {
-    global stage_dir
+    global stage_dir eco
     detailed_placement
-    check_placement -verbose -report_file_name $stage_dir/eco1_placement.rpt
+    check_placement -verbose -report_file_name $stage_dir/${eco}_placement.rpt
 }
 legalize
 
@@ -600,10 +618,10 @@ proc overflow_edges {report} {
 }
 
 clear_wires
-file delete $stage_dir/eco1_congestion_placed.rpt $stage_dir/eco1_congestion.rpt
-global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion_placed.rpt
+file delete $stage_dir/${eco}_congestion_placed.rpt $stage_dir/${eco}_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/${eco}_congestion_placed.rpt
 estimate_parasitics -global_routing
-report_stage eco1_placed [list overflow [overflow_edges $stage_dir/eco1_congestion_placed.rpt]]
+report_stage ${eco}_placed [list overflow [overflow_edges $stage_dir/${eco}_congestion_placed.rpt]]
 
 # Scan enable is a constant in both modes, so no slew on its tree is timed.
 # For the slew repair, shift mode lets it switch.
@@ -623,10 +641,39 @@ foreach inst [$block getInsts] {
 }
 legalize
 clear_wires
-global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/${eco}_congestion.rpt
 estimate_parasitics -global_routing
-set overflow [overflow_edges $stage_dir/eco1_congestion.rpt]
-report_stage eco1_repaired [list overflow $overflow]
+set overflow [overflow_edges $stage_dir/${eco}_congestion.rpt]
+report_stage ${eco}_repaired [list overflow $overflow]
+
+# Trial: the paths through the new logic on global routes, before the
+# detailed route, setup at SS and hold at FF in both modes
+proc new_output_pins {} {
+    global block new_names
+    set pins {}
+    foreach name [dict keys $new_names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+set trial_pins [new_output_pins]
+set trial [open $stage_dir/${eco}_trial.txt w]
+puts $trial [format "%-10s %-6s %10s" scene check slack_ps]
+foreach {scene side check} {ss max setup shift_ss max setup ff min hold shift_ff min hold} {
+    set paths [find_timing_paths -path_delay $side -scenes $scene -through $trial_pins -sort_by_slack]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts $trial [format "%-10s %-6s %10s" $scene $check [expr {$slack eq "none" ? $slack : [format %.1f $slack]}]]
+}
+close $trial
+report_checks -path_delay max -scenes ss -through $trial_pins -format full_clock_expanded > $stage_dir/${eco}_trial_paths.rpt
+report_checks -path_delay min -scenes ff -through $trial_pins -format full_clock_expanded >> $stage_dir/${eco}_trial_paths.rpt
 if {$overflow} {
     error "functional_eco: the global route of the touched nets ends with $overflow gcell edges over capacity"
 }
@@ -645,11 +692,11 @@ lassign [touched_nets] changed rerouted_nets
 set rerouted [llength $rerouted_nets]
 
 detailed_route \
-    -output_drc $stage_dir/eco1_drc.rpt \
+    -output_drc $stage_dir/${eco}_drc.rpt \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -verbose 1
-set antenna_count [check_antennas -report_file $stage_dir/eco1_antenna.rpt]
+set antenna_count [check_antennas -report_file $stage_dir/${eco}_antenna.rpt]
 
 set fillers {}
 foreach vt {R L SL} {
@@ -659,7 +706,7 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 global_connect
-check_placement -verbose -report_file_name $stage_dir/eco1_placement.rpt
+check_placement -verbose -report_file_name $stage_dir/${eco}_placement.rpt
 
 # ------------------------------------------------------------------------------
 # New cells back to RVT
@@ -667,7 +714,7 @@ check_placement -verbose -report_file_name $stage_dir/eco1_placement.rpt
 # On extracted wires, each new LVT or SLVT cell takes its RVT twin where the
 # checks keep their margins. The twins have the same footprint, so no wire
 # changes.
-extract_wires eco1_routed
+extract_wires ${eco}_routed
 set checks {}
 foreach {scene side margin} [list ss max $::env(VT_SETUP_MARGIN) shift_ss max $::env(VT_SETUP_MARGIN) \
                                   ff min $::env(HOLD_MARGIN) ss min $::env(HOLD_MARGIN) \
@@ -710,10 +757,10 @@ global_connect
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-save_stage eco1
-drt::check_drc -output_file $stage_dir/eco1_check_drc.rpt
+save_stage $eco
+drt::check_drc -output_file $stage_dir/${eco}_check_drc.rpt
 set drc_count [llength [[$block findMarkerCategory DRC] getAllMarkers]]
-extract_wires eco1
+extract_wires $eco
 set after [stage_figures after]
 
 lassign [touched_nets] changed
@@ -744,21 +791,12 @@ foreach name [dict keys $changed] {
         incr added_logic
     }
 }
-report_stage eco1 [list drc $drc_count antennas $antenna_count added $added_logic resized $resized \
+report_stage $eco [list drc $drc_count antennas $antenna_count added $added_logic resized $resized \
                        moved $moved rerouted $rerouted rvt_swaps $swapped]
 
 # Worst paths through the new logic
-set new_pins {}
-foreach name [dict keys $new_names] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend new_pins [get_pins $name/[[$iterm getMTerm] getName]]
-        }
-    }
-}
-set report $stage_dir/eco1_new_paths.rpt
+set new_pins [new_output_pins]
+set report $stage_dir/${eco}_new_paths.rpt
 report_checks -path_delay max -scenes ss -through $new_pins -format full_clock_expanded > $report
 report_checks -path_delay min -scenes ff -through $new_pins -format full_clock_expanded >> $report
 report_checks -path_delay min -scenes shift_ff -through $new_pins -format full_clock_expanded >> $report
@@ -776,7 +814,7 @@ proc arrival_range {pins} {
          [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]
 }
 
-set sinks [open $stage_dir/eco1_new_sinks.txt w]
+set sinks [open $stage_dir/${eco}_new_sinks.txt w]
 puts $sinks [format "%-44s %-26s %8s %8s %17s %17s" flop leaf late_ss early leaf_late_ss leaf_early]
 dict for {name leaf} $clock_leaf {
     set own [get_pins [[find_inst $name] getName]/CLK]
@@ -800,7 +838,7 @@ dict for {name leaf} $clock_leaf {
 }
 close $sinks
 
-set table [open $stage_dir/eco1_figures.txt w]
+set table [open $stage_dir/${eco}_figures.txt w]
 puts $table [format "%-30s %10s %10s" figure before after]
 foreach {vt label} {SL SLVT L LVT R RVT} {
     puts $table [format "%-30s %10d %10d" "$label cells" [dict get $before cells_$vt] [dict get $after cells_$vt]]

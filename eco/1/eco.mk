@@ -5,6 +5,10 @@
 # period and settings; its RTL, bench and model are patched copies, and its
 # layout is a scripted stage on release 1.0's final database.
 
+ifneq ($(GRADE),)
+$(error ECO 1 is a change on release 1.0, not on GRADE=$(GRADE))
+endif
+
 BUILD_ROOT := build/eco1
 
 # ------------------------------------------------------------------------------
