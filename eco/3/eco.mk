@@ -73,8 +73,9 @@ ECO_SETUP_MARGIN := 0
 # The abstract must stay release 1.0's, which is built with its own settings
 FOOTPRINT_BUILD := GRADE= ECO= KEEP_REGISTERS= SYNTH_LIKE=
 
-# The change's mutants are told apart by the saturation and error-limit runs
-CHANGE_RUN := +test=saturation,error_limit
+# The change's mutants are told apart by the saturation and error-limit runs,
+# at the grade's period
+CHANGE_RUN := +test=saturation,error_limit +period_ns=0.666
 
 # ------------------------------------------------------------------------------
 # CI
