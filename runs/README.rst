@@ -76,6 +76,10 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 20     2baae93  release 1.4, ECO 2   +38.2       0      +12.4     0         0          3,494
                 (open: frozen M1,
                 tool)
+21     none     ECO 3 try 3, stage   +3.7        0      +11.4     0         0          n/a
+21     none     ECO 3 try 4, stage   +14.7       0      +11.6     0         0          n/a
+21     9f5cdbd  ECO 3 (666 ps),      +19.4       0      +11.5     0         0          3,512
+                sign-off, passed
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -124,6 +128,10 @@ candidate bases. Run 20 rebuilt and signed off all six designs from one
 clean checkout with ``make release-views`` and ``make release-signoff``,
 each to the final DEF of its own run, with ECO 2's frozen M1 item still
 open.
+
+Run 21 is functional ECO 3 on the 1.5 GHz grade (``GRADE=1500 ECO=3``).
+Tries 3 and 4 give the stage's own timer on the routed change, before the
+released try 5, and ran on uncommitted files.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

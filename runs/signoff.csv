@@ -29,6 +29,21 @@ feldspar_fti_1500,setup_slack_ns,0.022187
 feldspar_fti_1500,synth_cells,18348
 feldspar_fti_1500,timed_endpoints,19057
 feldspar_fti_1500,wire_length_um,141850
+feldspar_fti_1500_eco3,bench_latency_cycles,11
+feldspar_fti_1500_eco3,bench_segment_cycles,512
+feldspar_fti_1500_eco3,cell_area_um2,3511.94
+feldspar_fti_1500_eco3,core_area_um2,14059.6
+feldspar_fti_1500_eco3,die_area_um2,15148.6
+feldspar_fti_1500_eco3,excepted_endpoints,1470
+feldspar_fti_1500_eco3,exceptions,18
+feldspar_fti_1500_eco3,hold_slack_ns,0.011518
+feldspar_fti_1500_eco3,max_delays_ns,10.666
+feldspar_fti_1500_eco3,period_ns,0.666
+feldspar_fti_1500_eco3,power_mw,86.4078
+feldspar_fti_1500_eco3,setup_slack_ns,0.01937
+feldspar_fti_1500_eco3,synth_cells,18469
+feldspar_fti_1500_eco3,timed_endpoints,19305
+feldspar_fti_1500_eco3,wire_length_um,146188
 feldspar_fti_compact,bench_latency_cycles,10
 feldspar_fti_compact,bench_segment_cycles,512
 feldspar_fti_compact,cell_area_um2,3451.95
