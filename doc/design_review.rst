@@ -528,3 +528,90 @@ The spare check is ``checks/spare_check.tcl`` and the density check
 check-spares`` and ``make check-density`` run on the layout that the make
 variables select. The runs that cover these findings are in the runs record
 (run 19).
+
+7. Review of functional ECO 3
+=============================
+
+The plan of functional ECO 3 (Feldspar-FTI architecture, section 15) was
+reviewed in the same way before its design work (Feldspar-FTI plan review,
+DR-32 to DR-37). No target was eased. Five findings are rated serious,
+because each would have shown the host a wrong saturation count, kept a test
+in the plan that could not fail, cost the grade the setup slack that it
+signs off with, or broken the frozen clock tree and placement. The findings
+are listed below.
+
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| Case  | Failing case                         | Severity | Fix                              | Covered by              |
++=======+======================================+==========+==================================+=========================+
+| DR-32 | The saturation run's segment whose   | Serious  | The count's negative decision is | saturation on ECO 3's   |
+|       | last group ties at -2048. One lane's |          | the rounded value below -2048, a | RTL and final netlist   |
+|       | truncated sum is -2049 and rounds up |          | new term beside the clamp, which | (run 21), and the       |
+|       | to -2048, which is not saturated.    |          | is the clamp's below-limit term  | mutant                  |
+|       | The grade decides its clamp on the   |          | without a truncated -2049 that   | ``decision_from_clamp`` |
+|       | truncated sum, so its negative       |          | rounds up. It is not taken from  |                         |
+|       | select is true there, and a count    |          | the clamp's select               |                         |
+|       | taken from it counts the segment and |          | (specification, section 20.2).   |                         |
+|       | sets STATUS bit 4.                   |          |                                  |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| DR-33 | The grade has a lane result register | Serious  | The decision is registered in    | saturation, its         |
+|       | behind stage gate 4, which release   |          | the lane behind stage gate 4     | segments whose only     |
+|       | 1.0 lacks. With ECO 1's single       |          | beside the result, and again in  | saturated sample is in  |
+|       | decision register in the output      |          | the output stage behind the data | the first group, after  |
+|       | stage, a group 0 after a gap is      |          | gate (specification, section     | a gap and back to back  |
+|       | loaded while the data gate is closed |          | 20.3).                           | (run 21)                |
+|       | and is lost, and in back-to-back     |          |                                  |                         |
+|       | traffic the next segment's group 0   |          |                                  |                         |
+|       | is counted into the segment that     |          |                                  |                         |
+|       | ends.                                |          |                                  |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| DR-34 | The plan listed a mutant with the    | Serious  | The list holds six mutants that  | The change's mutant     |
+|       | segment flag not cleared at out_end. |          | a run can tell apart, among them | check of ECO 3, six of  |
+|       | The next out_start reloads the flag  |          | the segment flag cleared instead | six caught (run 21)     |
+|       | before anything reads it, and an     |          | of loaded at out_start, the core |                         |
+|       | invalid descriptor outputs nothing,  |          | flag not cleared at capture and  |                         |
+|       | so no stimulus within the            |          | the decision from the clamp's    |                         |
+|       | specification tells the mutant       |          | select. A mutant that no         |                         |
+|       | apart, and the plan's demand that it |          | stimulus within the              |                         |
+|       | fail a run cannot be met.            |          | specification can tell apart is  |                         |
+|       |                                      |          | left off (specification, section |                         |
+|       |                                      |          | 20.10).                          |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| DR-35 | A full flag set from the count's     | Serious  | The flag's next value is full OR | The trial's and the     |
+|       | next value puts a 16-input AND after |          | (increment AND count = 0xFFFE),  | sign-off's setup slack  |
+|       | the end of the count's carry chain,  |          | with the compare taken from      | through the error count |
+|       | which is already the count's limit   |          | register outputs, so one gate    | (run 21)                |
+|       | (ECO 2's worst path, error_count[0]  |          | follows the late enable          |                         |
+|       | to error_count[15]), while every     |          | (specification, section 20.4).   |                         |
+|       | unit of the grade has 21 to 32 ps of |          |                                  |                         |
+|       | setup slack.                         |          |                                  |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| DR-36 | A new flip-flop on a clock leaf      | Serious  | No clock buffer or gate is       | Sign-off frozen         |
+|       | invites resizing the leaf's gate or  |          | resized or added, and a leaf     | (placement, clock       |
+|       | buffer, which the frozen clock tree  |          | that cannot take a sink passes   | tree), and the goals    |
+|       | counts. An upsized start driver is   |          | it to a neighbouring leaf of the | cells_moved 0 and       |
+|       | wider in ASAP7, so it overlaps a     |          | same gate. More drive comes from | cells_resized 0 (run    |
+|       | neighbour or moves in legalization,  |          | new buffers. A start cell may    | 21)                     |
+|       | which the frozen placement and the   |          | change only by a Vt swap of the  |                         |
+|       | goal of no moved cell count.         |          | same footprint outside the tree, |                         |
+|       |                                      |          | at most 50, each listed          |                         |
+|       |                                      |          | (specification, section 20.8).   |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+| DR-37 | The grade field of ID reads 0 in     | Minor    | A grade field of 0 means a 941   | The interface's ID      |
+|       | release 1.1's grade too, and the     |          | ps part or release 1.1's grade,  | decode (section 3), and |
+|       | plan did not say how firmware tells  |          | and the interface redefines bits | the goal of 800 cells,  |
+|       | the designs apart. ECO 2's count     |          | 15:8 and gives the decode. The   | 390 added (run 21)      |
+|       | limit was given as the read-index    |          | count's limit is its carry       |                         |
+|       | path (+65.8 ps), where it is the     |          | chain. The grade's counter keeps |                         |
+|       | carry chain (+38.2 ps). ECO 1's      |          | the update edge with a structure |                         |
+|       | counter took 813 ps at 941 ps, not   |          | that fits 666 ps. The cell goal  |                         |
+|       | about 300 ps. The cell goal left out |          | is 800, with buffers on tapped   |                         |
+|       | buffers on tapped nets. ECO 2 was    |          | nets. The earlier designs stay   |                         |
+|       | released with an open item, so not   |          | as released.                     |                         |
+|       | every earlier design is signed off.  |          |                                  |                         |
++-------+--------------------------------------+----------+----------------------------------+-------------------------+
+
+The change's mutant check named for DR-34 is ``checks/change_mutants.py``,
+which ``make check-change-mutants GRADE=1500 ECO=3`` runs with the entry
+``+test=saturation,error_limit`` on ECO 3's RTL. The saturation run covers
+DR-32 and DR-33 on the RTL in the sign-off ``bench`` check and on the final
+netlist in its ``gatesim`` check.

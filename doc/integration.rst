@@ -19,8 +19,10 @@ floorplan in the Feldspar-FTI specification. Every figure of the delivered
 views (size, timing, power, Vt shares) is taken from the runs record, which
 names the run that produced it. Sections 1 to 8 describe release 1.0,
 section 9 what differs in the 1.5 GHz grade, section 10 what functional ECO 1
-changes in release 1.2, section 11 the compact derivative of release 1.3, and
-section 12 its spare base and metal-only ECO 2 in release 1.4.
+changes in release 1.2, section 11 the compact derivative of release 1.3,
+section 12 its spare base and metal-only ECO 2 in release 1.4, section 13 the
+power of every design by component, and section 14 functional ECO 3 on the
+1.5 GHz grade in release 1.5.
 
 2. Pins and placement
 =====================
@@ -167,8 +169,8 @@ top times the block flat, from the netlist and SPEF, hold inside a block has
 been read 4 to 6 ps worse than in the block's own timing (the sign-off
 command's guide "closing: tool traps between a stock flow and sign-off",
 section "asap7, at 20,000 cells and more"). Every design here
-signs off hold at FF with at least +10.9 ps (ECO 1) and at least +11.9 ps
-for the others, which leaves that margin.
+signs off hold at FF with at least +10.9 ps (ECO 1), +11.5 ps (ECO 3, run 21)
+and at least +11.9 ps for the others, which leaves that margin.
 
 9. Speed grade 1.5 GHz
 ======================
@@ -182,7 +184,8 @@ release 1.0's in size and in every pin's name, direction, use, layer and
 shape, and fails on any difference. The port delays keep their values in
 picoseconds, and the ring, the scan chains, the shift mode at 10 ns and the coefficient loading are
 those of sections 3, 5 and 7. The ``ID`` register reads 0x4654_010C in both
-grades, so the host cannot tell them apart over the ring. The items that
+grades, so the host cannot tell them apart over the ring. Functional ECO 3 of
+release 1.5 gives the grade a grade field in ``ID`` (section 14). The items that
 differ are listed below.
 
 =====================  ===========================  ===========================
@@ -475,9 +478,9 @@ The power of each class is listed below in mW for every design. The table
 total is the sum of the instance table. The sign-off figure is that total
 plus the specification's macro power (4 mW for each 256x32 macro and 9 mW for
 each 256x128 macro, 34 mW in all, and 5.7 and 12.8 mW, 48.4 mW in all, for
-the 1.5 GHz grade), which the sign-off command adds to each macro instance.
-The budget column is the sum that the top level should use, as explained
-below.
+the 1.5 GHz grade and ECO 3), which the sign-off command adds to each macro
+instance. The budget column is the sum that the top level should use, as
+explained below.
 
 ==================  ======  ======  ======  ======  ======  ========  ========  ======
 Design              Macros  Flops   Comb.   Clock   Table   Spec.     Sign-off  Budget
@@ -489,12 +492,15 @@ ECO 1               17.94   4.67    3.53    1.54    27.67   34.0      61.67     
 Compact derivative  17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.79
 Spare base          17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.80
 ECO 2               17.93   4.60    3.64    1.56    27.73   34.0      61.73     43.80
+ECO 3               25.02   6.23    4.56    2.20    38.01   48.4      86.41     61.39
 ==================  ======  ======  ======  ======  ======  ========  ========  ======
 
 Each sign-off figure equals the design's recorded sign-off power in the runs
 record to within 0.1 uW. The instance tables are those of a build of commit
 ca349bf, whose design files are those of run 20, made with version 1.6d of
-the sign-off command. They were read from the sign-off folders listed below.
+the sign-off command. ECO 3's is that of its sign-off run (run 21, commit
+9f5cdbd), made with the same version. They were read from the sign-off
+folders listed below.
 
 ==================  =========================================================
 Design              Instance table
@@ -514,6 +520,8 @@ Spare base          ``build/compact/base/signoff-power/power/instances.tsv``,
 ECO 2               ``build/compact/eco2/signoff/feldspar_fti_compact_eco2/
                     power/instances.tsv``, from ``make signoff
                     OUTLINE=compact ECO=2``
+ECO 3               ``build/g1500/eco3/signoff/feldspar_fti_1500_eco3/power/
+                    instances.tsv``, from ``make signoff GRADE=1500 ECO=3``
 ==================  =========================================================
 
 The macros' Liberty views give each macro a clock-pin energy of 1.345 pJ per
@@ -528,8 +536,9 @@ The sign-off figure thus counts each macro twice, once by its Liberty view
 and once at the specification's power. The top level should budget the
 standard cells from the instance table and the macros at the specification's
 power, which is the budget column. This is 43.7 mW for each instance of
-release 1.0, ECO 1, the derivative, the base and ECO 2, and 61.3 mW for each
-instance of the 1.5 GHz grade, or 175 mW and 245 mW for four instances. The Liberty
+release 1.0, ECO 1, the derivative, the base and ECO 2, 61.3 mW for each
+instance of the 1.5 GHz grade and 61.4 mW for each instance of ECO 3, or
+175 mW, 245 mW and 246 mW for four instances. The Liberty
 views' macro power is left out of that sum because it is a placeholder that
 does not depend on the macro's size and hardly on its accesses. The sign-off figure is an
 upper bound, and it is the power at which the block's static drop was
@@ -537,3 +546,81 @@ analysed. Both sums are estimates, because the SRAMs have only typical
 views and take their power from the specification's figure for the drop
 analysis, and because the activity comes from a run without cell delays,
 which leaves out glitch power.
+
+14. Functional ECO 3 (release 1.5)
+==================================
+
+Release 1.5 carries functional ECO 3 (Feldspar-FTI specification, section
+20), which gives the 1.5 GHz grade ECO 1's saturation count and ECO 2's held
+error count. The ECO is made on the grade's signed-off layout and is a
+drop-in for release 1.0 and for the grade in each of the four places. Its
+die, every signal pin and the pin order, its layers and its supply pins on M9
+are those of release 1.0, so the grade's LEF abstract and ECO 3's can replace
+each other. The footprint check of section 9 (``make check-footprint
+GRADE=1500 ECO=3``) passes on it, with 239 pins compared with 239 (run 21).
+The clocks, port budgets, latency of 11 cycles, minimum core reset of 56
+cycles, coefficient loading, output alignment and test modes are the
+grade's (section 9).
+
+The host sees the register changes below, which the Feldspar-FTI interface
+specifies in sections 3 and 5.
+
+=====================  ===========================  ===========================
+Item                   Grade (release 1.1)          ECO 3
+=====================  ===========================  ===========================
+``ID``                 0x4654_010C                  0x4654_130C
+``SAT_COUNT``, 0x05    Unmapped, reads 0            Saturated segments in bits
+                                                    15:0, ``SEG_COUNT`` of the
+                                                    same copy in bits 31:16
+``STATUS`` bit 4       Reads 0, ignores writes      Saturated, sticky, write 1
+                                                    to clear
+``ERR_COUNT``, 0x04    Invalid descriptors in bits  Invalid descriptors in bits
+                       15:0, wrapping               15:0, holding at 0xFFFF
+=====================  ===========================  ===========================
+
+The firmware tells ECO 3 from every other design by the grade field in bits
+15:12 of ``ID``, and finds the count and the hold from the version in bits
+11:8, as the Feldspar-FTI interface, section 3, gives.
+
+The ECO is timed at 666 ps against the grade's constraints. Sign-off reports
++19.4 ps of setup slack at SS and +11.5 ps of hold slack at FF, against the
+grade's +22.2 ps and +12.3 ps (run 21). Every view is regenerated from the
+ECO's final layout, including those whose content the ECO does not change,
+and the top must take the whole set from ``build/g1500/eco3/be/views`` and
+mix none of it with the grade's. The files have the names and content of
+section 9, with ``clk`` at 666 ps in the Liberty views and the func SDC. The
+Liberty views give the timing and the clock insertion delays as they are
+after the change.
+
+The netlist holds 61 new scan flops. The nine chains keep their ports, and
+chains 0 to 7 grow by 44 flops and chain 8 by 17, so the top generates its
+scan patterns again from ECO 3's netlist. The chain lengths, from which the
+top also takes whether a bit leaves a chain inverted, are listed below (run
+21).
+
+==========  ============  ======  ======
+Chains      Clock         Grade   ECO 3
+==========  ============  ======  ======
+0           ``clk``       536     541
+1 to 4      ``clk``       535     541
+5 to 7      ``clk``       535     540
+8           ``ring_clk``  246     263
+==========  ============  ======  ======
+
+In run 21 the power at the workload is 86.41 mW at sign-off, and the budget
+for the top level is 61.4 mW per instance (section 13), against the grade's
+86.34 mW and 61.3 mW. The static drop is 1.11% on VDD and 1.68% on VSS, as in
+the grade. Power and drop are estimates for the reasons of section 13. The
+targets that build and check the ECO are listed below.
+
+=====================  ============================================================
+Item                   Command and folder
+=====================  ============================================================
+Views                  ``make views GRADE=1500 ECO=3``, in
+                       ``build/g1500/eco3/be/views``
+Vt report              ``make check-vt-final GRADE=1500 ECO=3``, in
+                       ``build/g1500/eco3/checks``
+Footprint check        ``make check-footprint GRADE=1500 ECO=3``
+Proofs of the netlist  ``make eco3-proofs GRADE=1500 ECO=3``
+Sign-off               ``make signoff GRADE=1500 ECO=3``
+=====================  ============================================================

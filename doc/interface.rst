@@ -210,8 +210,9 @@ read as zero and ignore writes.
 +---------+-------------+--------+----------+----------------------------------------------+
 | Addr    | Name        | Access | Reset    | Fields                                       |
 +=========+=============+========+==========+==============================================+
-| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x01,   |
-|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_010C            |
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:12 grade 0, bits  |
+|         |             |        |          | 11:8 version 1, bits 7:0 ``TAPS``, so        |
+|         |             |        |          | 0x4654_010C (fields below)                   |
 +---------+-------------+--------+----------+----------------------------------------------+
 | 0x01    | CTRL        | RW     | 0        | Bit 0 enable. The writer takes descriptors   |
 |         |             |        |          | only while it is set                         |
@@ -244,8 +245,9 @@ document that is stated for ECO 1 holds for it.
 +---------+-------------+--------+----------+----------------------------------------------+
 | Addr    | Name        | Access | Reset    | Fields with ECO 1                            |
 +=========+=============+========+==========+==============================================+
-| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x02,   |
-|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_020C            |
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:12 grade 0, bits  |
+|         |             |        |          | 11:8 version 2, bits 7:0 ``TAPS``, so        |
+|         |             |        |          | 0x4654_020C                                  |
 +---------+-------------+--------+----------+----------------------------------------------+
 | 0x02    | STATUS      | mixed  | 0        | Adds the saturated bit 4, below              |
 +---------+-------------+--------+----------+----------------------------------------------+
@@ -264,13 +266,68 @@ in this document that is stated for ECO 1 holds for it otherwise.
 +---------+-------------+--------+----------+----------------------------------------------+
 | Addr    | Name        | Access | Reset    | Fields with ECO 2                            |
 +=========+=============+========+==========+==============================================+
-| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:8 version 0x03,   |
-|         |             |        |          | bits 7:0 ``TAPS``, so 0x4654_030C            |
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:12 grade 0, bits  |
+|         |             |        |          | 11:8 version 3, bits 7:0 ``TAPS``, so        |
+|         |             |        |          | 0x4654_030C                                  |
 +---------+-------------+--------+----------+----------------------------------------------+
 | 0x04    | ERR_COUNT   | RO     | 0        | Bits 15:0 count the invalid descriptors      |
 |         |             |        |          | taken by the writer, and hold at 0xFFFF      |
 |         |             |        |          | (section 5)                                  |
 +---------+-------------+--------+----------+----------------------------------------------+
+
+Release 1.5 carries functional ECO 3 (specification, section 20), which
+gives the 1.5 GHz grade ECO 1's ``SAT_COUNT`` and ``STATUS`` bit 4 and ECO
+2's held ``ERR_COUNT``. Its registers are those of ECO 2, with the ``ID``
+below, and everything in this document that is stated for ECO 1 and
+ECO 2 holds for it. Its ports and their timing are the grade's.
+
++---------+-------------+--------+----------+----------------------------------------------+
+| Addr    | Name        | Access | Reset    | Fields with ECO 3                            |
++=========+=============+========+==========+==============================================+
+| 0x00    | ID          | RO     | constant | Bits 31:16 0x4654, bits 15:12 grade 1, bits  |
+|         |             |        |          | 11:8 version 3, bits 7:0 ``TAPS``, so        |
+|         |             |        |          | 0x4654_130C                                  |
++---------+-------------+--------+----------+----------------------------------------------+
+
+Bits 15:8 of ``ID`` held one version number up to release 1.4. From ECO 3 on
+they hold the two fields listed below. Every earlier design reads 0 in bits
+15:12 and its version in bits 11:8, so no earlier value changes.
+
+===========  ========  ==========================================================
+Bits         Field     Value
+===========  ========  ==========================================================
+31:16        Code      0x4654
+15:12        Grade     0 for a 941 ps part and for release 1.1's 1.5 GHz grade, 1
+                       for the 666 ps grade from ECO 3 on. Values 2 to 15 are not
+                       assigned
+11:8         Version   1 for release 1.0 and release 1.1's grade, 2 for ECO 1, the
+                       compact derivative and the spare base, 3 for ECO 2 and
+                       ECO 3
+7:0          TAPS      12 (0x0C)
+===========  ========  ==========================================================
+
+The value of ``ID`` in each design is listed below.
+
+===================  =======  ============  =====  =======
+Design               Release  ``ID``        Grade  Version
+===================  =======  ============  =====  =======
+Release 1.0          1.0      0x4654_010C   0      1
+1.5 GHz grade        1.1      0x4654_010C   0      1
+ECO 1                1.2      0x4654_020C   0      2
+Compact derivative   1.3      0x4654_020C   0      2
+Spare base           1.4      0x4654_020C   0      2
+ECO 2                1.4      0x4654_030C   0      3
+ECO 3                1.5      0x4654_130C   1      3
+===================  =======  ============  =====  =======
+
+The firmware decodes the two fields as follows.
+
+- A grade of 1 means a channel at 666 ps (6.0 GS/s). A grade of 0 means a
+  941 ps part or release 1.1's grade, which ``ID`` does not tell apart.
+- A version of 2 or more means that ``SAT_COUNT`` and ``STATUS`` bit 4
+  exist. With version 1, address 0x05 and bit 4 read 0.
+- A version of 3 or more means that ``ERR_COUNT`` holds at 0xFFFF. With a
+  lower version it wraps.
 
 The fields of ``STATUS`` are given below. A sticky bit is cleared by writing 1
 to it, and a set in the same ring cycle as the clear wins.
@@ -400,12 +457,16 @@ a core reset clears the count, which then counts from zero. A ring reset
 clears the shadow, which reads 0 until the first copy after the release
 returns the core's count.
 
+ECO 3 has ECO 1's saturation count and flag and ECO 2's held error count,
+with the behaviour stated above for each. Its lanes decide saturation on the
+rounded value, as ECO 1's do (specification, section 20.2).
+
 6. Resets at the ports
 ======================
 
 The reset timing and the minimum lengths are given in the specification,
-section 8. In the 1.5 GHz grade ``rst_n`` must be low for at least 30 ns plus
-4 ``clk`` cycles, which is 56 cycles of 666 ps (specification, section 16.6),
+section 8. In the 1.5 GHz grade and in ECO 3 ``rst_n`` must be low for at
+least 30 ns plus 4 ``clk`` cycles, which is 56 cycles of 666 ps (specification, section 16.6),
 and the core takes no indirect access or snapshot request from the ring while
 ``ring_rst_n``, synchronized in ``clk``, is low.
 The internal reset is asserted from the second rising edge of ``clk`` at which
@@ -605,3 +666,6 @@ it counts and on resets apply to the held error count as well.
 | error count at 0xFFFF          | the release, which returns 0xFFFF, since the     |
 |                                | ring reset does not clear the core's count       |
 +--------------------------------+--------------------------------------------------+
+
+The cases added with ECO 1 and ECO 2 hold for ECO 3 as well, and ECO 3 adds
+none.

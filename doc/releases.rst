@@ -11,26 +11,27 @@ Feldspar-FTI releases
 =========
 
 Feldspar-FTI is hardened as the ASAP7 macro ``feldspar_fti``, with six SRAM
-macros, and is placed four times in the acquisition ASIC. Six designs of the
+macros, and is placed four times in the acquisition ASIC. Seven designs of the
 block have been released. Each release carries every design of the release
 before it unchanged and adds one or two. The releases are listed below with
 the run and commit that signed off each added design. Every run is recorded in
 the runs record.
 
-=======  ===============================  ======  ================  =======
+=======  ===============================  ======  ================  ========
 Release  Design added                     Clock   Sign-off run      Commit
-=======  ===============================  ======  ================  =======
+=======  ===============================  ======  ================  ========
 1.0      Release 1.0                      941 ps  08, SIGNOFF PASS  45ce724
 1.1      1.5 GHz grade                    666 ps  13, SIGNOFF PASS  6fdde30
 1.2      Functional ECO 1                 941 ps  15, SIGNOFF PASS  aeb8d8d
 1.3      Compact derivative               941 ps  17, SIGNOFF PASS  13e6352
 1.4      Spare base                       941 ps  19, SIGNOFF PASS  62ac919
 1.4      ECO 2 on the spare base          941 ps  19, SIGNOFF OPEN  29789e6
-=======  ===============================  ======  ================  =======
+1.5      Functional ECO 3 on the grade    666 ps  21, SIGNOFF PASS  9f5cdbd
+=======  ===============================  ======  ================  ========
 
-Each release was then rebuilt from a clean checkout, every design to the
-final DEF of its own sign-off run, and ``make signoff`` and the release bars
-were run again for each design. The rebuilds are listed below.
+Each release up to 1.4 was then rebuilt from a clean checkout, every design
+to the final DEF of its own sign-off run, and ``make signoff`` and the
+release bars were run again for each design. The rebuilds are listed below.
 
 ===  ================  ======================================================
 Run  Commit            Designs rebuilt and signed off again
@@ -47,6 +48,8 @@ Run  Commit            Designs rebuilt and signed off again
                        SIGNOFF OPEN on its frozen M1 item
 ===  ================  ======================================================
 
+No such rebuild of release 1.5 is recorded yet.
+
 2. Targets and results
 ======================
 
@@ -54,8 +57,8 @@ Run  Commit            Designs rebuilt and signed off again
 -----------
 
 The designs share release 1.0's targets, which are listed below with the
-check that measures each. ECO 1, the compact derivative, the spare base and
-ECO 2 add goals of their own, which are given in their release sections.
+check that measures each. ECO 1, the compact derivative, the spare base,
+ECO 2 and ECO 3 add goals of their own, which are given in their release sections.
 
 ==========================================  ====================================  ==========================================
 Target                                      Release 1.0                           Measured by
@@ -81,43 +84,44 @@ Power at the workload                       None set                            
 The 1.5 GHz grade has its own clock of 666 ps, a minimum core reset of at
 least 30 ns plus 4 cycles (56 cycles), and a static drop analysed with
 5.7 mW for each 256x32 macro and 12.8 mW for each 256x128 macro. Its die,
-macros and pins are release 1.0's.
+macros and pins are release 1.0's. ECO 3 keeps the grade's targets.
 
 2.2 Results
 -----------
 
 The figures of each design's sign-off run are listed below, those of release
 1.0 from run 08, the grade from run 13, ECO 1 from run 15, the derivative from
-run 17, and the spare base and ECO 2 from run 19. Slack is in ps, and the Vt
+run 17, the spare base and ECO 2 from run 19, and ECO 3 from run 21. Slack is
+in ps, and the Vt
 shares (SLVT, LVT, RVT) and the static drop (VDD, VSS) are in percent.
 
-======================  ===============  ===============  ===============  ===============  ===============  ===============
-Figure                  Release 1.0      1.5 GHz grade    ECO 1            Derivative       Spare base       ECO 2
-======================  ===============  ===============  ===============  ===============  ===============  ===============
-Setup slack, SS         +61.5            +22.2            +61.5            +56.6            +56.5            +38.2
-Hold slack, FF          +11.9            +12.3            +10.9            +12.4            +12.4            +12.4
-Hold slack, SS          +43.3            +39.1            +31.1            +38.3            +38.3            +38.3
-Cycles per segment      512              512              512              512              512              512
-Latency, cycles         10               11               10               10               10               10
-Bit-exact bench runs    11               11               12               12               12               12
-Vt shares               0.1, 1.0, 98.9   1.3, 3.4, 95.4   0.1, 1.1, 98.8   0.2, 1.1, 98.7   0.2, 1.1, 98.8   0.2, 1.1, 98.8
-Footprint               Core 159.732 x   Release 1.0's    Release 1.0's    Own goals        Derivative's     Derivative's
-                        88.020 um, die   abstract, 239    abstract, 239    (section 6)      abstract         abstract
-                        15,148.6 um2     pins equal       pins equal
-Static drop, estimate   0.79, 1.19       1.11, 1.68       0.79, 1.19       0.93, 1.53       0.92, 1.53       0.92, 1.53
-Signal layers           M2 to M7         M2 to M7         M2 to M7         M2 to M7         M2 to M7         M2 to M7
-Placed cells            20,371           20,595           20,745           20,609           21,221           21,221
-DRC draws, no marker    8                5                3                3                3                3
-LVS                     Clean            Clean            Clean            Clean            Clean            Clean
-Power, mW, estimate     61.6             86.3             61.7             61.7             61.7             61.7
-======================  ===============  ===============  ===============  ===============  ===============  ===============
+======================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Figure                  Release 1.0      1.5 GHz grade    ECO 1            Derivative       Spare base       ECO 2            ECO 3
+======================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Setup slack, SS         +61.5            +22.2            +61.5            +56.6            +56.5            +38.2            +19.4
+Hold slack, FF          +11.9            +12.3            +10.9            +12.4            +12.4            +12.4            +11.5
+Hold slack, SS          +43.3            +39.1            +31.1            +38.3            +38.3            +38.3            +39.1
+Cycles per segment      512              512              512              512              512              512              512
+Latency, cycles         10               11               10               10               10               10               11
+Bit-exact bench runs    11               11               12               12               12               12               12
+Vt shares               0.1, 1.0, 98.9   1.3, 3.4, 95.4   0.1, 1.1, 98.8   0.2, 1.1, 98.7   0.2, 1.1, 98.8   0.2, 1.1, 98.8   1.3, 3.3, 95.4
+Footprint               Core 159.732 x   Release 1.0's    Release 1.0's    Own goals        Derivative's     Derivative's     Release 1.0's
+                        88.020 um, die   abstract, 239    abstract, 239    (section 6)      abstract         abstract         abstract, 239
+                        15,148.6 um2     pins equal       pins equal                                                          pins equal
+Static drop, estimate   0.79, 1.19       1.11, 1.68       0.79, 1.19       0.93, 1.53       0.92, 1.53       0.92, 1.53       1.11, 1.68
+Signal layers           M2 to M7         M2 to M7         M2 to M7         M2 to M7         M2 to M7         M2 to M7         M2 to M7
+Placed cells            20,371           20,595           20,745           20,609           21,221           21,221           20,985
+DRC draws, no marker    8                5                3                3                3                3                3
+LVS                     Clean            Clean            Clean            Clean            Clean            Clean            Clean
+Power, mW, estimate     61.6             86.3             61.7             61.7             61.7             61.7             86.4
+======================  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 Throughput and arithmetic were measured on the RTL and on the netlists of
 every design. The twelfth bench run of ECO 1, the derivative and the spare
-base is the saturation run, and ECO 2's twelve entries hold the saturation
-and error-limit runs. A DRC draw judges markers in a sample of windows
-(section 9). The testbench applies core resets of 40 cycles to every design,
-which is release 1.0's minimum and below the grade's.
+base is the saturation run, and the twelve entries of ECO 2 and ECO 3 hold
+the saturation and error-limit runs. A DRC draw judges markers in a sample of
+windows (section 10). The testbench applies core resets of 40 cycles to every
+design, which is release 1.0's minimum and below the grade's.
 
 Power and static drop rest on the SRAMs' typical-only views and the
 specification's macro power, so they are estimates. The power figure is the
@@ -253,7 +257,8 @@ release 1.0 has them.
   the west input port registers, whose 425 ps input delay leaves a narrow
   window, so hold delay there costs setup slack (run 11).
 - The ``ID`` register is the same in both grades, so the host cannot tell
-  them apart over the ring.
+  them apart over the ring. ECO 3 of release 1.5 adds a grade field
+  (section 8).
 
 5. Release 1.2, functional ECO 1
 ================================
@@ -552,9 +557,9 @@ Both also keep the derivative's goals of section 6.2 and its LEF abstract.
 ---------
 
 The views of both layouts are built by the targets in the table. The make
-targets ``release-views`` and ``release-signoff`` build and sign off all six
-designs of the release one after another, with the release bars of each (run
-20).
+targets ``release-views`` and ``release-signoff`` build and sign off the
+designs one after another, with the release bars of each, and did so for the
+six designs of release 1.4 in run 20.
 
 +----------------------+-----------------------------------------------------------------+-----------------------------------------------------------------+
 | View                 | Spare base                                                      | ECO 2                                                           |
@@ -620,7 +625,124 @@ by the register file in the coefficient channel.
 - The groups hold no flip-flop, so a later change that needs a register is a
   base-layer ECO (Feldspar-FTI integration notes, section 12).
 
-8. Build targets
+8. Release 1.5, functional ECO 3
+================================
+
+8.1 Status
+----------
+
+Release 1.5 carries the six designs of release 1.4, all unchanged, and
+functional ECO 3 on the 1.5 GHz grade (Feldspar-FTI specification, section
+20). ECO 3 gives the grade ECO 1's ``SAT_COUNT`` at 0x05 and ``STATUS`` bit 4,
+ECO 2's ``ERR_COUNT`` that holds at 0xFFFF, and ``ID`` 0x4654_130C, whose
+bits 15:12 hold the grade. Its RTL change is ``eco/3/rtl.patch`` on the
+grade's patched RTL, and its bench is the locked bench with ECO 1's, ECO 2's
+and ECO 3's bench patches, the last of which changes only the expected
+``ID``. Its layout is a scripted stage (``flow/functional_eco.tcl``) on the
+grade's final database, which make rebuilds first to the DEF of run 13. The
+netlist change (``flow/eco_netlist.py --change 3``) adds 61 flip-flops, 198
+cells of their cones, 91 terms at the changed points and 7 buffers on start
+nets under 30 ps of slack, and the repair adds 33 cells. No start cell is
+moved, resized or removed, and the stage routes 637 nets again, which
+sign-off counts as 681 because the router also moved vias of neighbouring
+nets (run 21).
+
+ECO 3 is signed off. ``make signoff GRADE=1500 ECO=3`` at commit 9f5cdbd
+ended in SIGNOFF PASS with every own check passing, among them the footprint
+check against release 1.0's abstract and the check of the change's mutants,
+six of six caught (run 21). Five netlists were built and three of them placed
+and routed, and the fifth is released. Its trial gave +10.1 ps of setup at SS
+and +18.6 ps of hold at FF through the new cells, and sign-off gives +19.4 ps
+and +11.5 ps on the final layout. Run 21 records no release bars for ECO 3
+and no rebuild of all seven designs from one checkout.
+
+8.2 Goals
+---------
+
+The ECO's own goals are listed below with the figures of run 21.
+
++------------------------------------------+--------------------------------+----------------------+
+| Goal                                     | Measured                       | Measured by          |
++==========================================+================================+======================+
+| The grade's ports, pins, pin order,      | Unchanged but the 61 new flops | Sign-off ``frozen``  |
+| outline, placement and clock tree        | on the tree                    |                      |
++------------------------------------------+--------------------------------+----------------------+
+| Start cells moved                        | 0 of at most 0                 | Sign-off ``goals``   |
++------------------------------------------+--------------------------------+----------------------+
+| Cells added                              | 390 of at most 800             | Sign-off ``goals``   |
++------------------------------------------+--------------------------------+----------------------+
+| Cells removed                            | 0 of at most 50                | Sign-off ``goals``   |
++------------------------------------------+--------------------------------+----------------------+
+| Cells resized                            | 0 of at most 50                | Sign-off ``goals``   |
++------------------------------------------+--------------------------------+----------------------+
+| Footprint equal to release 1.0's         | 164.052 x 92.34 um, 239 pins   | Footprint check      |
+| abstract                                 | equal                          |                      |
++------------------------------------------+--------------------------------+----------------------+
+| Vt mix by cell count, SLVT at most 35%   | SLVT 1.3%, LVT 3.3%, RVT 95.4% | Vt report            |
+| and RVT at least 30%                     |                                |                      |
++------------------------------------------+--------------------------------+----------------------+
+| Static drop at most 2% per rail          | VDD 1.11%, VSS 1.68%           | Sign-off ``ir``      |
+|                                          | (estimate)                     |                      |
++------------------------------------------+--------------------------------+----------------------+
+
+8.3 Views
+---------
+
+The ECO's views are built by the targets in the table.
+
+==========================  =====================================================================
+View                        File or command
+==========================  =====================================================================
+GDS                         ``build/g1500/eco3/be/views/feldspar_fti.gds``
+LEF abstract                ``build/g1500/eco3/be/views/feldspar_fti.lef``, equal to release 1.0's
+Liberty, SS, TT and FF      ``build/g1500/eco3/be/views/feldspar_fti_{ss,tt,ff}.lib``
+Netlist                     ``build/g1500/eco3/be/views/feldspar_fti.v``
+SPEF, SS, TT and FF         ``build/g1500/eco3/be/views/feldspar_fti_{ss,tt,ff}.spef``
+SDC, func and shift modes   ``build/g1500/eco3/be/views/feldspar_fti_{func,shift}.sdc``
+Pictures                    ``build/g1500/eco3/be/views/feldspar_fti.png``, and the new cells
+                            marked in ``build/g1500/eco3/be/views/feldspar_fti_eco3.png``
+Worst paths                 ``build/g1500/eco3/be/views/{units,unit_paths,classes}.txt``, and the
+                            new logic's in ``build/g1500/eco3/be/eco3/eco3_new_paths.rpt``
+Stage figures               ``build/g1500/eco3/be/eco3/eco3_figures.txt``, the trial in
+                            ``eco3_trial.txt`` and the chains in ``eco3_chains.txt`` beside it
+Vt report                   ``build/g1500/eco3/checks/vt_report.txt``
+Make target                 ``make views GRADE=1500 ECO=3``, and
+                            ``make check-vt-final GRADE=1500 ECO=3``
+Sign-off                    ``make signoff GRADE=1500 ECO=3``, SIGNOFF PASS
+==========================  =====================================================================
+
+.. figure:: layout_eco3.png
+
+   ECO 3 on the 1.5 GHz grade's layout, the new cells in red (run 21).
+
+The picture shows the ECO's final layout (run 21) with its 390 new cells in
+red, drawn by ``flow/picture_marked.py`` (``make picture GRADE=1500 ECO=3``).
+Most of the new logic sits in the channel between the coefficient macros,
+beside the ring and snapshot registers. The rest lies along the north and
+east edges of the interpolator, the east group beside the output stage.
+
+8.4 Weaknesses
+--------------
+
+- The ECO's path from ``read_left[4]`` to ``error_count[5]``, through the
+  buffer on a tapped net and the copied gate of the hold, is now the worst
+  setup path of the grade's layout, at +19.4 ps at sign-off against the
+  grade's +22.2 ps. The stage's timer reads it at +10.1 ps (run 21).
+- The trial's slack comes from the stage's own timing, as for every earlier
+  stage, and tries 1 and 3 have no trial figure. Sign-off judged the final
+  layout.
+- The bench applies core resets of 40 cycles, below the grade's minimum of
+  56, as for the grade.
+- The saturation count keeps the structure that synthesis built at 666 ps, a
+  ripple of OR gates with SLVT cells (+15.9 ps from ``saturated_count[0]`` to
+  ``saturated_count[13]`` at the stage in try 4). No faster structure was
+  needed.
+- The D input of the ``full`` register and the count's hold are built by the
+  netlist script and not copied from the synthesis. The proofs cover both.
+- The chains grew, so the top must generate its scan patterns again from the
+  ECO's netlist (Feldspar-FTI integration notes, section 14).
+
+9. Build targets
 ================
 
 The project needs the installed ``signoff`` command, which is its sign-off,
@@ -641,17 +763,18 @@ are listed below.
 | ``make signoff``                     | The whole flow, the sign-off command on every check, and the project's |
 |                                      | own checks                                                             |
 +--------------------------------------+------------------------------------------------------------------------+
-| ``make release-views``               | The hand-off views of all six designs, one after another (release 1.0, |
-|                                      | the 1.5 GHz grade, ECO 1, the compact derivative, its spare base and   |
-|                                      | ECO 2)                                                                 |
+| ``make release-views``               | The hand-off views of all seven designs, one after another (release    |
+|                                      | 1.0, the 1.5 GHz grade, ECO 1, the compact derivative, its spare base, |
+|                                      | ECO 2 and ECO 3)                                                       |
 +--------------------------------------+------------------------------------------------------------------------+
-| ``make release-signoff``             | For each of the six designs in turn, ``make signoff`` and then the     |
+| ``make release-signoff``             | For each of the seven designs in turn, ``make signoff`` and then the   |
 |                                      | release bars (``make release-bars`` with the design's settings). The   |
 |                                      | last line counts the designs that passed both.                         |
 +--------------------------------------+------------------------------------------------------------------------+
 | ``make release-bars``                | The release bars of one design, in a folder of their own               |
 +--------------------------------------+------------------------------------------------------------------------+
-| ``make ci``                          | The test command and what CI runs, for each of the six designs in turn |
+| ``make ci``                          | The test command and what CI runs, for each of the seven designs in    |
+|                                      | turn                                                                   |
 +--------------------------------------+------------------------------------------------------------------------+
 | ``GRADE=1500``                       | Added to any target, builds the 1.5 GHz grade in ``build/g1500``, from |
 |                                      | a copy of the RTL with ``grades/1500/rtl.patch`` applied               |
@@ -680,6 +803,12 @@ are listed below.
 |                                      | mask layers, and checks (``check-held-layers``,                        |
 |                                      | ``check-change-mutants``)                                              |
 +--------------------------------------+------------------------------------------------------------------------+
+| ``GRADE=1500 ECO=3``                 | Added to any target, builds functional ECO 3 in ``build/g1500/eco3``,  |
+|                                      | with the patched RTL and bench, the synthesis like the grade's, the    |
+|                                      | netlist change (proved by ``make eco3-proofs``), the ECO stage on the  |
+|                                      | grade's final database (``make eco3``), views and checks               |
+|                                      | (``check-footprint``, ``check-change-mutants``)                        |
++--------------------------------------+------------------------------------------------------------------------+
 
 Stages rerun only when the content of their inputs changes. ``build/`` holds
 all results and is never committed.
@@ -699,9 +828,11 @@ all results and is never committed.
 - The spare base runs its stage and early run.
 - ECO 2 runs the function sign-off, the model cases and the change's mutants,
   then its proofs, stage and early run.
+- ECO 3 runs the same steps as ECO 2, with its stage on the grade's rebuilt
+  layout.
 
-9. Weaknesses of every design
-=============================
+10. Weaknesses of every design
+==============================
 
 The points below hold for every design of the family.
 

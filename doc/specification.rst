@@ -12,21 +12,23 @@ Feldspar-FTI specification
 
 Feldspar-FTI is the fine-trigger interpolating readout engine of one
 oscilloscope channel. It is hardened as the ASAP7 macro ``feldspar_fti`` and
-placed four times in the acquisition ASIC, one instance per input channel.
-Each acquired segment is stored in one of two ping-pong record banks, read back
-from its coarse trigger pointer, and shifted by its fractional trigger phase in
-a four-lane polyphase FIR, so that the records of all segments overlay exactly.
+placed four times in the acquisition ASIC, one instance per input channel. Each
+acquired segment is stored in one of two ping-pong record banks, read back from
+its coarse trigger pointer, and shifted by its fractional trigger phase in a
+four-lane polyphase FIR, so that the records of all segments overlay exactly.
 Four 8-bit samples enter and four 12-bit samples leave in every cycle of the
 941 ps core clock (4.25 GS/s). A second speed grade with the same footprint
 runs the core at 666 ps (6.0 GS/s) and is specified in section 16. Release 1.2
 carries functional ECO 1, which adds a count of saturated segments to the
 941 ps part on its signed-off layout (section 17), and release 1.3 lays that
-function out anew in a narrower die of the same height, the compact
-derivative (section 18). Release 1.4 adds spare cells to the derivative's
-layout and makes functional ECO 2, an error count that holds at its limit, on
-it in metal only (section 19). A register ring on its own 100 MHz clock carries
-control, status and the coefficient table. The ports and registers are
-specified in the Feldspar-FTI interface.
+function out anew in a narrower die of the same height, the compact derivative
+(section 18). Release 1.4 adds spare cells to the derivative's layout and makes
+functional ECO 2, an error count that holds at its limit, on it in metal only
+(section 19). Release 1.5 gives the 1.5 GHz grade ECO 1's and ECO 2's functions
+and an ``ID`` with a grade field, as functional ECO 3 on the grade's signed-off
+layout (section 20). A register ring on its own 100 MHz clock carries control,
+status and the coefficient table. The ports and registers are specified in the
+Feldspar-FTI interface.
 
 The units are listed below in the order of the data flow, west to east.
 
@@ -1958,3 +1960,361 @@ The runs record gives the spares used by type with their distance from the
 pins that they serve, the nets rerouted, the worst path through the change,
 the setup and hold slack at SS and FF before and after the change, and the
 mask layers that differ (run 19).
+
+20. Functional ECO 3
+====================
+
+20.1 Function
+-------------
+
+The 6.0 GS/s instrument runs the family's firmware, which reads ECO 2's
+register map. The 1.5 GHz grade of release 1.1 has release 1.0's map and
+``ID`` (0x4654_010C), so the host cannot tell a grade channel from a 941 ps
+one, and the grade has neither a clipping count nor an error count that
+holds. Functional ECO 3 gives the grade ECO 1's and ECO 2's functions and an
+``ID`` of its own. The grade's layout has been frozen since release 1.1 and
+holds no spare cells, so the change is made as a functional ECO with new
+cells on the grade's signed-off routed database, as ECO 1 was made on
+release 1.0's. It is released as release 1.5.
+
+Make builds the ECO with ``GRADE=1500 ECO=3`` in ``build/g1500/eco3``. Its RTL
+is the grade's patched RTL with ``eco/3/rtl.patch`` applied to a copy, which
+carries ECO 1's and ECO 2's functions into the grade's structure. Release
+1.0, the grade of release 1.1, ECO 1, the derivative, the spare base and ECO
+2 are unchanged and still rebuild to the final DEFs of their release runs.
+Sections 1 to 16 hold for the ECO except where this section states
+otherwise, and its register functions are those of sections 17.2, 17.3 and
+19.5.
+
+The items that change are listed below.
+
++-------------------------+----------------------------+------------------------------+
+| Item                    | Grade (release 1.1)        | ECO 3                        |
++=========================+============================+==============================+
+| ``SAT_COUNT``, 0x05     | Unmapped, reads 0          | As ECO 1 (section 17.2). The |
+|                         |                            | count takes a saturated      |
+|                         |                            | segment at its ``out_end``,  |
+|                         |                            | in the same edge as          |
+|                         |                            | ``SEG_COUNT``                |
++-------------------------+----------------------------+------------------------------+
+| ``STATUS`` bit 4        | Reads 0                    | Saturated, sticky, as ECO 1  |
++-------------------------+----------------------------+------------------------------+
+| ``ERR_COUNT``, 0x04     | Counts the invalid         | Counts them and holds at     |
+|                         | descriptors and wraps      | 0xFFFF, as ECO 2 (section    |
+|                         |                            | 19.5)                        |
++-------------------------+----------------------------+------------------------------+
+| ``ID``, 0x00            | 0x4654_010C                | 0x4654_130C, with the grade  |
+|                         |                            | (1) in bits 15:12 and the    |
+|                         |                            | version (3) in bits 11:8     |
++-------------------------+----------------------------+------------------------------+
+
+Bits 15:8 of ``ID`` are redefined from ECO 3 on as a grade field in bits 15:12
+and a version in bits 11:8. Every earlier design reads 0 in bits 15:12 and its
+version in bits 11:8, so no earlier value changes, and a grade field of 0
+means a 941 ps part or release 1.1's grade. Everything else is unchanged bit
+for bit, including the ports, the pins, the budgets at 666 ps, the latency of
+11 cycles, the throughput, ``out_data`` and every other register. The
+registers as the host sees them, and how the firmware decodes ``ID``, are
+given in the Feldspar-FTI interface, sections 3, 5 and 7.
+
+20.2 Saturation decision
+------------------------
+
+A sample is saturated when its rounded value q lies outside -2048 to 2047
+(section 17.1). The grade's clamp does not decide on q. It selects its limits
+from the 18-bit truncated sum t and the rounding bit r (section 16.4), and its
+negative select ``below_limit`` is t < -2048 without a rounding term, because
+t = -2049 rounded up gives -2048, which is also the clamped value. The count
+must not see that case as saturated, so its negative decision is a new term
+beside the clamp, ``below_limit`` without a truncated -2049 that rounds up.
+The positive select already decides on q and is taken as it is. The
+decisions are listed below.
+
+==================  =====  =============  ==============  ===============
+Truncated sum t     r      Rounded q      Clamp selects   Count decision
+==================  =====  =============  ==============  ===============
+2048 or more        any    2048 or more   2047            Saturated
+2047                1      2048           2047            Saturated
+2047                0      2047           None            Not saturated
+-2048 to 2046       any    In range       None            Not saturated
+-2049               1      -2048          -2048           Not saturated
+-2049               0      -2049          -2048           Saturated
+-2050 or less       any    -2049 or less  -2048           Saturated
+==================  =====  =============  ==============  ===============
+
+``out_data`` is the same with either decision, because the row for a
+truncated -2049 that rounds up gives -2048 both ways. The saturation run's
+segment whose last group ties at -2048 tells the two decisions apart at the
+ports.
+
+20.3 Decision registers
+-----------------------
+
+The grade has a result register in each lane behind stage gate 4, the
+fifth stage clock gate, which release 1.0 lacks. The decision is therefore
+registered twice on its way to the ports. Each lane registers it as
+``clipped`` beside its ``result``, behind stage gate 4, and the output stage
+registers the four lane decisions again as ``saturated_q`` beside the data
+register, behind the output data gate. Each group's decision thus reaches
+the ports in the cycle of its samples. With a single register in the output
+stage, as in ECO 1, the decision would run one stage ahead of its group. A
+group 0 after a gap would then be loaded while the data gate is closed and
+be lost, and in back-to-back traffic the next segment's group 0 would be
+counted into the segment that ends.
+
+The four registered decisions are ORed and qualified by ``out_valid`` after
+the register, as in ECO 1, which gives the group's saturation d(n). They are
+not blanked by ``group_shown`` with the data, because that term carries the
+half-cycle path from the falling-edge stage of the core reset synchronizer.
+The segment flag F, the count C and the core flag K then follow section 17.2
+unchanged.
+
+20.4 Error count hold
+---------------------
+
+In ECO 2 the count's increment is qualified by the count not being 0xFFFF.
+At 666 ps the count's limit is its carry chain, and a compare of its next
+value would follow the end of that chain. ECO 3 instead keeps a register
+``full``, set as the count steps from 0xFFFE and cleared by the core reset.
+The increment is the taken invalid descriptor (``invalid_taken``) while
+``full`` is low, and the register's next value is given below.
+
+.. code-block:: text
+
+   full(n+1) = full(n) | (increment(n) & count(n) == 0xFFFE)
+
+The compare reads register outputs only, so one gate follows the late
+increment term and none follows the carry chain. ``full`` is high in exactly
+the cycles in which the count is 0xFFFF, so the count behaves as ECO 2's in
+each cycle.
+
+In the grade's final netlist the count's enable holds the count while high,
+and its descriptor term comes from one OR2 that also feeds the error flags.
+The hold is therefore a copy of that OR2 with ``full`` as a third input,
+which drives the two pins of the count's logic that read the term. The D
+input of ``full`` is built from the count's outputs, the same term and the
+core reset, so it adds no copy of the term's cone.
+
+20.5 New registers
+------------------
+
+Every new flip-flop takes the clock and the clock gate of its register in the
+patched RTL, as in ECO 1 (section 17.4). The new registers are listed below.
+
++----------------------------------------+------+----------+----------------------+---------+--------+
+| Register                               | Bits | Clock    | Clock gate           | Reset   | Chains |
++========================================+======+==========+======================+=========+========+
+| ``u_interp.g_lane[*].u_lane.clipped``, | 4    | clk      | Stage gate 4 of each | None    | 0 to 7 |
+| the lanes' decisions                   |      |          | lane                 |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_output_stage.saturated_q``,        | 4    | clk      | Output data gate     | None,   | 0 to 7 |
+| the group's decisions                  |      |          |                      | gate    |        |
+|                                        |      |          |                      | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.segment_saturated``, | 1    | clk      | None                 | Core    | 0 to 7 |
+| segment flag F                         |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.saturated_count``,   | 16   | clk      | None                 | Core    | 0 to 7 |
+| count C                                |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.saturated_flag``,    | 1    | clk      | None                 | Core    | 0 to 7 |
+| core flag K                            |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.error_full``,        | 1    | clk      | None                 | Core    | 0 to 7 |
+| ``full``                               |      |          |                      |         |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_core.snapshot[52:36]``    | 17   | clk      | Snapshot gate        | None    | 0 to 7 |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_snapshot_ring.saturated_count``,   | 16   | ring_clk | Shadow gate          | Ring,   | 8      |
+| the shadow of C                        |      |          |                      | gate    |        |
+|                                        |      |          |                      | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+| ``u_regfile.sticky[4]``, ``STATUS``    | 1    | ring_clk | Control gate, whose  | Ring,   | 8      |
+| bit 4                                  |      |          | enable gains the     | gate    |        |
+|                                        |      |          | saturation set       | open    |        |
++----------------------------------------+------+----------+----------------------+---------+--------+
+
+Each new register changes in the same edge, relative to the grade's
+``out_end`` and descriptor take, as in ECO 2's RTL, so ECO 2's testbench
+expectations hold for the grade with only ``ID`` changed. Where 666 ps
+leaves no room for a term, the term is computed one cycle earlier from
+registered values, as ``full`` is, and the update is not moved to a later
+edge. The saturation count's increment reads only registers, but ECO 1's
+counter, synthesized for 941 ps, took 813 ps (run 15), which 666 ps does not
+allow. The ECO takes the counter that synthesis builds for the grade's clock,
+with every bit changing in the same edge, and the trial shows whether it
+fits (section 20.9).
+
+20.6 Timing
+-----------
+
+The ECO keeps the grade's clock of 666 ps and its budgets (sections 16.2 and
+16.3). The grade signs off at +22.2 ps of setup slack, on the west input port
+registers, and +12.3 ps of hold slack (run 13), so the change has little to
+spend. It can lose slack in three places.
+
+- The lanes' last stage was the grade's second-worst gap before its retiming,
+  and the lane decisions tap nets of that stage.
+- The error count's increment follows the late descriptor term, and its carry
+  chain is the count's limit. The hold of section 20.4 adds one gate after
+  the term and none after the chain.
+- Each new load slows the start net that it taps.
+
+A start net with less than 30 ps of setup slack at SS in the start database
+therefore takes no new load directly. The new logic reads it through the
+smallest buffer, placed at its driver, so that the start paths keep their
+load. The same rule holds for the inputs of the copied gate of section 20.4.
+
+20.7 Netlist change
+-------------------
+
+The netlist change is made on the grade's final netlist in the steps below.
+
+1. The patched RTL is synthesized at 666 ps with the grade's settings. It
+   keeps every register of the grade's synthesis under its own name, and each
+   operator is built as the grade's synthesis built it, from the choices that
+   synthesis recorded, so that the two netlists differ only where the
+   function does. The registers that this synthesis adds are those of section
+   20.5.
+2. Each new register is added with the logic cone that feeds it in the
+   patched synthesis, traced back to register outputs, clock gates, macros,
+   ports and constants that are found by name in the grade's final netlist. A
+   new flip-flop is the RVT scan twin of its synthesized flip-flop.
+3. At each changed point of the grade, one new term is placed ahead of the
+   existing pin instead of a copy of the whole cone. The changed points are
+   the read data of the ring node's frame register, where address 0x05,
+   ``STATUS`` bit 4 and ``ID`` change (an ``ID`` read sets bits 9 and 12 and
+   keeps bit 8), the enable of the control clock gate, and the error count's
+   hold of section 20.4.
+4. A start net under the 30 ps rule of section 20.6 reaches the new logic
+   through a new buffer at its driver.
+5. Start cells left without a load would be removed and named as
+   exceptions. The change leaves none (run 21).
+6. The ECO netlist is proved equal to the patched synthesis, register by
+   register, and to the patched RTL by the equivalence checker (``make
+   eco3-proofs GRADE=1500 ECO=3``).
+
+New cells and nets carry the prefix ``eco3_``, and the new registers keep
+their names from the patched synthesis.
+
+20.8 Layout change
+------------------
+
+A scripted stage applies the change to the grade's final database, which
+make rebuilds from committed files to the final DEF of run 13, so the ECO
+rebuilds from a clean checkout. It does not start from a fresh layout. The
+stage takes the steps below in order.
+
+1. Every start cell is locked until the database is saved. No start cell is
+   moved, resized or removed.
+2. New cells are placed next to the pins that they connect to, and only the
+   new cells are legalized.
+3. The clock pin of each new flip-flop joins the nearest leaf of the clock
+   net or gate of its register, and the flip-flop moves among the start
+   flip-flops of that leaf. A leaf takes at most four new sinks, and a leaf
+   that is full passes a sink to a neighbouring leaf of the same gate. A gate
+   that drives its flip-flops without buffers is one leaf. No clock buffer or
+   gate is resized or added, since the frozen clock tree keeps its cells and
+   places. The scan enable pin joins the nearest leaf of the scan enable tree
+   of the same polarity.
+4. The new ``clk`` flip-flops are dealt across chains 0 to 7 so that their
+   lengths still differ by one at most, each inserted at the nearest point of
+   its chain. No new flip-flop follows the falling-edge stage of the core
+   reset synchronizer, and the stage stops with an error where one would. The
+   new ``ring_clk`` flip-flops join chain 8. Shift-mode hold is repaired on
+   the new links.
+5. Timing repair buffers and sizes only the new cells and the nets that they
+   load. A start cell may change only by a Vt swap of the same footprint
+   outside the clock tree, where it drives a net that gained a load, and each
+   such swap is listed.
+6. The trial of section 20.9 is taken.
+7. The nets whose pins changed lose their old wires and are routed again. No
+   other net is rerouted.
+8. On extracted wires, each new LVT or SLVT cell takes its RVT twin where
+   each check stays at its margin (33 ps of setup, as in the grade's Vt
+   recovery, and 5 ps of hold), or at its slack before the swaps where that
+   is lower.
+9. Filler cells are inserted and the GDS is written.
+
+20.9 Trial
+----------
+
+The change is placed and timed before its detailed route. After step 5 of
+section 20.8, with the new cells placed, legalized, repaired and globally
+routed, the paths through the new cells are timed at SS for setup and at FF
+for hold, in both modes. The trial takes only those paths, because the
+unchanged paths of the lanes read -2.1 ps on global routes against +21.6 ps
+on extracted wires (run 21). A miss is fixed at its cause (the tap point, a
+register, or the term's place in the cone), not by a sweep of settings, and a
+miss that three different, well-founded attempts leave stands with its best
+figure. The stage writes the
+trial's slack to ``eco3_trial.txt``, and the attempts are in the runs record
+(run 21).
+
+20.10 Targets
+-------------
+
+The ECO has its own sign-off configuration. It includes the grade's locked
+limits unchanged, among them the 666 ps core clock with its OCV and
+uncertainties, the modes, the port budgets, the Vt mix, the static drop with
+5.7 and 12.8 mW macros, the layers, the outline and the cell count. The
+targets of the ECO are listed below.
+
+======================  ======================================================
+Item                    Target
+======================  ======================================================
+Function                Section 20.1, and the grade's function bit for bit
+                        otherwise
+``ID``                  0x4654_130C
+Testbench               Every entry passes on the ECO's RTL and final
+                        netlist, the saturation and error-limit runs included
+Equivalence             The ECO netlist equal to the patched synthesis and to
+                        the patched RTL
+Timing                  Setup and hold slack of at least 0 with ``clk`` at
+                        666 ps, at SS, TT and FF in both modes
+Frozen comparison       Ports, pins, pin order, outline, placement and clock
+                        tree equal to those of run 13's final DEF. Each added
+                        flip-flop is named as an exception with its reason
+Start cells moved       None
+Cells added             At most 800
+Cells removed           At most 50
+Cells resized           At most 50, Vt swaps only
+Footprint               LEF abstract equal to release 1.0's in size and pins
+Vt mix by cell count    SLVT at most 35%, RVT at least 30%
+Static drop             At most 2% per rail
+======================  ======================================================
+
+The cell goal covers ECO 1's 374 cells, about 40 for ECO 2's function and the
+``full`` and decision registers, a faster counter, and about 100 buffers on
+tapped nets under the 30 ps rule (the lanes' sums alone hold about 76
+candidate bits), with a fifth in reserve.
+
+The ECO's testbench is the locked testbench with ECO 1's and ECO 2's patches,
+both locked, and then ``eco/3/bench.patch`` applied to a copy. That patch
+changes the expected ``ID`` and nothing else. The mutants of the change are
+listed below, and each must fail the entry ``+test=saturation,error_limit``
+on the ECO's RTL, which ``checks/change_mutants.py`` checks.
+
+=========================  ====================================================
+Mutant                     Change
+=========================  ====================================================
+``grade_zero``             Grade field left at 0
+``version_01``             Version left at 1
+``count_wraps``            Error count wraps, the increment not qualified by
+                           ``full``
+``decision_from_clamp``    Negative decision taken from the clamp's select
+``flag_cleared_at_start``  Segment flag cleared at ``out_start`` instead of
+                           loaded with the group's decision
+``flag_kept_at_capture``   Core flag not cleared at capture
+=========================  ====================================================
+
+A mutant that no stimulus within this specification can tell apart is not on
+the list. The segment flag not cleared at ``out_end`` is one, because the
+next ``out_start`` reloads it before anything reads it. The testbench applies
+core resets of 40 cycles, below the grade's minimum of 56 (section 16.6), as
+for the grade.
+
+The runs record gives the trial, the cells added, removed, resized and moved,
+the nets rerouted, the setup and hold slack at SS and FF in both modes before
+and after the ECO, the Vt shares, the chain lengths, the worst path through
+the new logic, power and drop, and the DRC draws (run 21).

@@ -47,8 +47,8 @@ Feldspar-FTI integration notes, section 13, derive for every design.
 ## Designs
 
 The family's designs are listed below, each with the figures of its own
-sign-off run. Run 20 rebuilt all six to those final DEFs from one clean
-checkout of commit 2baae93 and signed them off again.
+sign-off run. Run 20 rebuilt the six designs of release 1.4 to those final
+DEFs from one clean checkout of commit 2baae93 and signed them off again.
 
 | Design | Release | Make target | Clock | Die (um) | Sign-off | Setup, SS | Hold, FF | Placed cells | Run, commit |
 |---|---|---|---|---|---|---|---|---|---|
@@ -58,6 +58,7 @@ checkout of commit 2baae93 and signed them off again.
 | Compact derivative | 1.3 | `make views OUTLINE=compact` | 941 ps | 128.736 x 92.340 | SIGNOFF PASS | +56.6 ps | +12.4 ps | 20,609 | 17, 13e6352 |
 | Spare base | 1.4 | `make views OUTLINE=compact BASE=spares` | 941 ps | 128.736 x 92.340 | SIGNOFF PASS | +56.5 ps | +12.4 ps | 21,221 | 19, 62ac919 |
 | ECO 2 | 1.4 | `make views OUTLINE=compact ECO=2` | 941 ps | 128.736 x 92.340 | SIGNOFF OPEN, the frozen M1 item | +38.2 ps | +12.4 ps | 21,221 | 19, 29789e6 |
+| Functional ECO 3 | 1.5 | `make views GRADE=1500 ECO=3` | 666 ps | 164.052 x 92.340 | SIGNOFF PASS | +19.4 ps | +11.5 ps | 20,985 | 21, 9f5cdbd |
 
 The views, goals, pictures and weaknesses of each release are in the
 Feldspar-FTI releases, and what the top level sees of each design is in the
@@ -65,9 +66,10 @@ Feldspar-FTI integration notes.
 
 ## Status
 
-Five designs are signed off. Each ended in SIGNOFF PASS with every own check
-passing in its sign-off run, and passed `make signoff` and its release bars
-again in run 20.
+Six designs are signed off. Each ended in SIGNOFF PASS with every own check
+passing in its sign-off run. The five signed-off designs of release 1.4 passed
+`make signoff` and their release bars again in run 20, and ECO 3 was signed
+off in run 21.
 
 ECO 2 is not signed off. Its sign-off passes every check but one item, the
 single row of `signoff/pending`:
@@ -100,17 +102,18 @@ described in `tools/README.rst`.
 | `make views` | GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and the SDC of each mode, in `build/be/views` |
 | `make signoff` | The whole flow, the sign-off command on every check, and the project's own checks |
 | `make release-bars` | The release bars of one design, in which nothing may be open |
-| `make release-views` | The hand-off views of all six designs, one after another |
-| `make release-signoff` | `make signoff` and `make release-bars` for each of the six designs in turn |
-| `make ci` | The test command and what CI runs, for each of the six designs the steps that apply to it, among them the function sign-off, the flow through global placement with its equivalence proof, the floorplan checks and the early sign-off run |
+| `make release-views` | The hand-off views of all seven designs, one after another |
+| `make release-signoff` | `make signoff` and `make release-bars` for each of the seven designs in turn |
+| `make ci` | The test command and what CI runs, for each of the seven designs the steps that apply to it, among them the function sign-off, the flow through global placement with its equivalence proof, the floorplan checks and the early sign-off run |
 
 The settings of the designs table (`GRADE=1500`, `ECO=1`, `OUTLINE=compact`,
-`BASE=spares`, `ECO=2`) select a design for any target. Stages rerun only when
-the content of their inputs changes, and `build/` is never committed. A design
-is signed off only when `make signoff` ends in SIGNOFF PASS and every own
-check passes. SIGNOFF OPEN, where all that failed is listed in
-`signoff/pending`, is not a sign-off. In run 20 `make ci` passed 28 steps in a
-fresh clone with an empty HOME in 16 minutes (Feldspar-FTI releases, section 8).
+`BASE=spares`, `ECO=2`, `GRADE=1500 ECO=3`) select a design for any target.
+Stages rerun only when the content of their inputs changes, and `build/` is
+never committed. A design is signed off only when `make signoff` ends in
+SIGNOFF PASS and every own check passes. SIGNOFF OPEN, where all that failed
+is listed in `signoff/pending`, is not a sign-off. In run 20 `make ci` passed
+28 steps in a fresh clone with an empty HOME in 16 minutes (Feldspar-FTI
+releases, section 9).
 
 ## Weaknesses
 
@@ -129,9 +132,11 @@ fresh clone with an empty HOME in 16 minutes (Feldspar-FTI releases, section 8).
   section 6.4).
 - ECO 2's frozen M1 item is open, and its count path is now the block's worst
   setup path at +38.2 ps (Feldspar-FTI releases, section 7.4).
+- ECO 3's error count path is now the worst setup path of the grade's
+  layout, at +19.4 ps (Feldspar-FTI releases, section 8.4).
 - The crossings check is structural, and an invalid descriptor produces no
   output, so the four channels must see the same valid descriptors
-  (Feldspar-FTI releases, section 9, and Feldspar-FTI integration notes,
+  (Feldspar-FTI releases, section 10, and Feldspar-FTI integration notes,
   section 6).
 
 ## Documents
