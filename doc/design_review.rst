@@ -612,6 +612,6 @@ are listed below.
 
 The change's mutant check named for DR-34 is ``checks/change_mutants.py``,
 which ``make check-change-mutants GRADE=1500 ECO=3`` runs with the entry
-``+test=saturation,error_limit`` on ECO 3's RTL. The saturation run covers
+``+test=saturation,error_limit`` at the grade's period of 666 ps on ECO 3's RTL. The saturation run covers
 DR-32 and DR-33 on the RTL in the sign-off ``bench`` check and on the final
 netlist in its ``gatesim`` check.

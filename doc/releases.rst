@@ -29,7 +29,7 @@ Release  Design added                     Clock   Sign-off run      Commit
 1.5      Functional ECO 3 on the grade    666 ps  21, SIGNOFF PASS  9f5cdbd
 =======  ===============================  ======  ================  ========
 
-Each release up to 1.4 was then rebuilt from a clean checkout, every design
+Each release was then rebuilt from a clean checkout, every design
 to the final DEF of its own sign-off run, and ``make signoff`` and the
 release bars were run again for each design. The rebuilds are listed below.
 
@@ -46,9 +46,10 @@ Run  Commit            Designs rebuilt and signed off again
                        recorded at 48d053d
 20   2baae93           All six designs from one checkout, ECO 2 ending in
                        SIGNOFF OPEN on its frozen M1 item
+22   c07bdbe           All seven designs from one checkout, ECO 3 among them,
+                       ECO 2 still ending in SIGNOFF OPEN on its frozen M1
+                       item
 ===  ================  ======================================================
-
-No such rebuild of release 1.5 is recorded yet.
 
 2. Targets and results
 ======================
@@ -500,8 +501,8 @@ it. The two GDS files differ only in M2 to M7 and V1 to V6, so the M1, M8, M9
 and base-layer masks are the base's. ``make signoff OUTLINE=compact ECO=2``
 ends in SIGNOFF OPEN with every own check passing, among them the mutants of
 the change. Its release bars, which allow nothing open, were not run in run
-19. The item was tried again with version 1.6d of the sign-off command in run
-20 and found the same 32 vias.
+19. The item was tried again with version 1.6d of the sign-off command in
+runs 20 and 22 and found the same 32 vias each time.
 
 Release 1.4 was rebuilt and signed off from one clean checkout of commit
 2baae93 on a new machine with an empty build folder (run 20). ``make
@@ -559,7 +560,8 @@ Both also keep the derivative's goals of section 6.2 and its LEF abstract.
 The views of both layouts are built by the targets in the table. The make
 targets ``release-views`` and ``release-signoff`` build and sign off the
 designs one after another, with the release bars of each, and did so for the
-six designs of release 1.4 in run 20.
+six designs of release 1.4 in run 20 and for the seven of release 1.5 in
+run 22.
 
 +----------------------+-----------------------------------------------------------------+-----------------------------------------------------------------+
 | View                 | Spare base                                                      | ECO 2                                                           |
@@ -653,8 +655,9 @@ check against release 1.0's abstract and the check of the change's mutants,
 six of six caught (run 21). Five netlists were built and three of them placed
 and routed, and the fifth is released. Its trial gave +10.1 ps of setup at SS
 and +18.6 ps of hold at FF through the new cells, and sign-off gives +19.4 ps
-and +11.5 ps on the final layout. Run 21 records no release bars for ECO 3
-and no rebuild of all seven designs from one checkout.
+and +11.5 ps on the final layout. Run 22 rebuilt all seven designs from a
+clean checkout of c07bdbe to their final DEFs, ECO 3 to that of run 21
+(e69f3540), and ECO 3 passed ``make signoff`` and its release bars there.
 
 8.2 Goals
 ---------
@@ -830,6 +833,9 @@ all results and is never committed.
   then its proofs, stage and early run.
 - ECO 3 runs the same steps as ECO 2, with its stage on the grade's rebuilt
   layout.
+
+In run 22 ``.ci/run`` passed in a fresh clone of commit c07bdbe with an empty
+HOME, with 33 steps passed and none failed in 21 min 23 s.
 
 10. Weaknesses of every design
 ==============================

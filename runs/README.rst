@@ -80,6 +80,17 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
 21     none     ECO 3 try 4, stage   +14.7       0      +11.6     0         0          n/a
 21     9f5cdbd  ECO 3 (666 ps),      +19.4       0      +11.5     0         0          3,512
                 sign-off, passed
+22     c07bdbe  release 1.5, 941 ps  +61.5       0      +11.9     0         0          3,404
+22     c07bdbe  release 1.5, 666 ps  +22.2       0      +12.3     0         0          3,460
+22     c07bdbe  release 1.5, ECO 1   +61.5       0      +10.9     0         0          3,453
+22     c07bdbe  release 1.5,         +56.6       0      +12.4     0         0          3,452
+                compact, pass D
+22     c07bdbe  release 1.5, spare   +56.5       0      +12.4     0         0          3,494
+                base
+22     c07bdbe  release 1.5, ECO 2   +38.2       0      +12.4     0         0          3,494
+                (open: frozen M1,
+                tool)
+22     c07bdbe  release 1.5, ECO 3   +19.4       0      +11.5     0         0          3,512
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -131,7 +142,9 @@ open.
 
 Run 21 is functional ECO 3 on the 1.5 GHz grade (``GRADE=1500 ECO=3``).
 Tries 3 and 4 give the stage's own timer on the routed change, before the
-released try 5, and ran on uncommitted files.
+released try 5, and ran on uncommitted files. Run 22 rebuilt and signed off
+all seven designs from one clean checkout, each to the final DEF of its own
+run, with ECO 2's frozen M1 item still open.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares
