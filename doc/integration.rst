@@ -64,8 +64,8 @@ must:
 
 1. start both clocks,
 2. hold ``rst_n`` low for at least 40 ``clk`` cycles (37.6 ns) and
-   ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, in any order and
-   overlapping or not,
+   ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both low together
+   for at least 4 ``ring_clk`` cycles (40 ns) before either is released,
 3. release both resets and load the coefficient table (section 5),
 4. set ``CTRL.enable``, after which ``desc_ready`` rises and the memory
    controller can send descriptors.
@@ -77,7 +77,7 @@ The memory controller must then abandon its outstanding segments for that
 channel and resume with a new descriptor, so its channel is best reset
 together with ``rst_n``. A ring reset clears ``CTRL.enable``, which must be
 written again. After a scan test the SRAM contents are undefined, so both
-resets are applied and the coefficients loaded again. The coefficient table
+resets are applied as in step 2 and the coefficients loaded again. The coefficient table
 survives every functional reset.
 
 5. Coefficient loading

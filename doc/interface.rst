@@ -121,7 +121,7 @@ come from registers and never depend on a valid input of the same cycle. The
 source may raise or withdraw valid and change its data in any cycle, since
 only transfer cycles count.
 
-The block holds up to three accepted descriptors, one in the writer and two in
+The block holds up to four accepted descriptors, two in the writer and two in
 the queue. A descriptor transferred in cycle t enters the queue at edge t+2.
 ``desc_ready`` is high in cycle n+1 when the core is out of reset in that
 cycle, the core's copy of ``CTRL.enable`` was set in cycle n, and at most one
@@ -133,16 +133,19 @@ cycle after the writer takes a descriptor, one cycle later than the room in
 the queue would allow. This costs no segment rate, because a valid segment
 takes at least 16 cycles.
 
-``seg_ready`` is low in every cycle in which the core is in reset or the
-writer holds no descriptor with words still to take. For a valid descriptor it
-is also low while no bank is free for the next word (Feldspar-FTI
-specification, section 5.3). The words of an invalid descriptor wait for no
-bank. When the writer is idle and a bank is free, ``seg_ready`` first rises in
-the third cycle after the descriptor's transfer, so the first word of a
-segment whose descriptor is transferred in cycle t can be transferred in cycle
-t+3 at the earliest. With the next descriptor already in the queue and a bank
-free, ``seg_ready`` stays high across the boundary and the next segment's
-first word is taken in the cycle after the last word of the current one. Steady back-to-back 512-word traffic therefore has no input bubble.
+``seg_ready`` is high in cycle n+1, with the core out of reset, when the writer
+takes a descriptor with words in cycle n, or owes more words, counting the
+transfers up to cycle n-1, than the one that ``seg_ready`` may grant in cycle
+n, and low otherwise. For a valid descriptor it is also low while no bank is
+free for the next word (Feldspar-FTI specification, section 5.3). The words of
+an invalid descriptor wait for no bank. When the writer is idle and a bank is
+free, ``seg_ready`` first rises in the third cycle after the descriptor's
+transfer, so the first word of a segment whose descriptor is transferred in
+cycle t can be transferred in cycle t+3 at the earliest. With the next
+descriptor already in the queue and a bank free, ``seg_ready`` stays high
+across the boundary and the next segment's first word is taken in the cycle
+after the last word of the current one. Steady back-to-back 512-word traffic
+therefore has no input bubble.
 
 2.2 Output
 ----------
@@ -411,17 +414,18 @@ power-up until written.
 ``SEG_COUNT``, ``ERR_COUNT``, ``STATUS.idle`` and the error bits of ``STATUS``
 come from the core through a free-running snapshot. The core captures its two
 counts, its error flags and idle together in one core cycle, and the ring
-copies them into a shadow, ORs the flags into the sticky bits, and requests
-the next capture. A read therefore returns a value at most 12 ring cycles old,
-and never a mix of two captures, provided that every core reset lasts at least
-its minimum length (specification, section 8, and section 16.6 for the 1.5 GHz
-grade). The core sets an error flag when the writer takes an invalid
-descriptor and clears it when it is captured. A flag set in the capture cycle
-itself stays set for the next capture.
+copies them into a shadow, ORs the flags into the sticky bits, and requests the
+next capture. A read executed in ring cycle m therefore returns the values of
+one core cycle that starts at most 12 ring cycles before cycle m, provided that
+every core reset lasts at least its minimum length (specification, section 8,
+and section 16.6 for the 1.5 GHz grade). The core sets an error flag when the
+writer takes an invalid descriptor and clears it when it is captured. A flag
+set in the capture cycle itself stays set for the next capture.
 
-The core is idle when the writer holds no segment, neither bank holds a record
-that is full or being read, and no valid group is in the interpolator or the
-output stage. The queue may still hold descriptors.
+The core is idle when the writer owes no word, of a valid or an invalid
+descriptor, neither bank holds a record that is full or being read, and no
+valid group is in the interpolator or the output stage. The queue may still
+hold descriptors.
 
 With ECO 1 the core also captures its saturation count and its saturation
 flag, in the same core cycle as the other fields. A sample is saturated when
@@ -530,15 +534,19 @@ below, or the order is stated to be free.
 |                                | order after enable is set again. ``STATUS.idle`` |
 |                                | reads 1 once the segment has left                |
 +--------------------------------+--------------------------------------------------+
-| ``CTRL.enable`` cleared while  | The order is free within the three core cycles   |
-| the writer takes a descriptor  | that enable takes to cross. A descriptor taken   |
-|                                | before the cleared enable arrives runs, and      |
-|                                | every other one waits in the queue               |
+| ``CTRL.enable`` cleared while  | The core acts on the new enable from the second  |
+| the writer takes a descriptor  | or third core cycle that starts after the ring   |
+|                                | edge that takes the write, and the order is free |
+|                                | between them. A descriptor taken before the      |
+|                                | cleared enable arrives runs, and every other one |
+|                                | waits in the queue                               |
 +--------------------------------+--------------------------------------------------+
-| Counter read while it counts   | Returns a count at most 12 ring cycles old. An   |
-|                                | ``out_end`` or an invalid descriptor in the      |
-|                                | capture cycle is counted in this capture or the  |
-|                                | next, and the order is free                      |
+| Counter read while it counts   | A read executed in ring cycle m returns the      |
+|                                | count of one core cycle that starts at most 12   |
+|                                | ring cycles before cycle m. An ``out_end`` or an |
+|                                | invalid descriptor in the capture cycle is       |
+|                                | counted in this capture or the next, and the     |
+|                                | order is free                                    |
 +--------------------------------+--------------------------------------------------+
 | Sticky bit set and cleared in  | The set wins and the bit stays set               |
 | one ring cycle                 |                                                  |

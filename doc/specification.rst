@@ -219,15 +219,19 @@ cycle n has valid and ready both high during cycle n and is taken at edge n+1.
 5.2 Record writer
 -----------------
 
-The writer takes one descriptor from the queue while ``CTRL.enable`` is set
-and then accepts exactly L words, L as declared. A descriptor transferred in
-cycle t is at the head of the queue in cycle t+2, and an idle writer takes it
-in that cycle when a bank is free for it. A valid segment is written into the
+The writer takes one descriptor from the queue while ``CTRL.enable`` is set and
+then accepts exactly L words, L as declared. A descriptor transferred in cycle
+t is at the head of the queue in cycle t+2, and an idle writer takes it in that
+cycle when a bank is free for it. The writer takes the head in a cycle in which
+``CTRL.enable`` is set and it owes no word beyond the one that ``seg_ready``
+may grant in that cycle, and for a valid descriptor a bank is free. A
+descriptor of length 0 is taken in any cycle with ``CTRL.enable`` set, also
+while words of an earlier one are owed. A valid segment is written into the
 bank that the writer owns, word w at word address w, so bank word w lives in
-``u_bank{b}_lo`` for w < 256 and in ``u_bank{b}_hi`` otherwise, at address
-w mod 256. A word transferred in cycle t is written at the macro in
-cycle t+2 (address presented in cycle t+2, taken at edge t+3). Valid segments
-use the two banks in turn.
+``u_bank{b}_lo`` for w < 256 and in ``u_bank{b}_hi`` otherwise, at address w
+mod 256. A word transferred in cycle t is written at the macro in cycle t+2
+(address presented in cycle t+2, taken at edge t+3). Valid segments use the two
+banks in turn.
 
 A record macro is enabled only in a cycle in which it is written or read. A
 valid segment of L words therefore takes exactly L write cycles and, in its
@@ -454,9 +458,11 @@ domain and then drives synchronous resets. Let edge j be the first edge of the
 domain's clock that samples the pin low and edge k the first that samples it
 high again. The internal reset is asserted in cycles j+1 to k and released from
 cycle k+1. In test mode the synchronizer is bypassed and the internal reset
-follows the pin. The resets can come in any order and overlap, and each
-domain's clock must run while its reset is asserted. The minimum lengths are
-given below.
+follows the pin. After power-up the resets can come in any order and overlap.
+At power-up and after a scan test both must be low together for at least
+40 ns, because until its own reset each domain holds a state that the other
+would act on. Each domain's clock must run while its reset is asserted. The
+minimum lengths are given below.
 
 +----------------+-------------------+-----------------------------------------------+
 | Reset          | Minimum low time  | Derivation                                    |
