@@ -502,7 +502,7 @@ and base-layer masks are the base's. ``make signoff OUTLINE=compact ECO=2``
 ends in SIGNOFF OPEN with every own check passing, among them the mutants of
 the change. Its release bars, which allow nothing open, were not run in run
 19. The item was tried again with version 1.6d of the sign-off command in
-runs 20 and 22 and found the same 32 vias each time.
+runs 20, 22 and 23 and found the same 32 vias each time.
 
 Release 1.4 was rebuilt and signed off from one clean checkout of commit
 2baae93 on a new machine with an empty build folder (run 20). ``make
@@ -834,8 +834,8 @@ all results and is never committed.
 - ECO 3 runs the same steps as ECO 2, with its stage on the grade's rebuilt
   layout.
 
-In run 22 ``.ci/run`` passed in a fresh clone of commit c07bdbe with an empty
-HOME, with 33 steps passed and none failed in 21 min 23 s.
+In run 23 ``.ci/run`` passed in a fresh clone of commit d8ef04d with an empty
+HOME, with 33 steps passed and none failed in 33 min 1 s.
 
 10. Weaknesses of every design
 ==============================

@@ -130,20 +130,20 @@ Layout change
 The stage's figures before and after are listed below (stage timer, SS and
 FF, extracted wires).
 
-==============================  ==========  ==========
-Figure                          Grade       ECO 3
-==============================  ==========  ==========
-Setup WNS, SS, func             +21.5 ps    +10.1 ps
-Setup WNS, FF, func             +120.9 ps   +120.9 ps
-Hold WNS, FF, func              +11.7 ps    +11.5 ps
-Hold WNS, SS, func              +39.0 ps    +39.0 ps
-Setup WNS, SS, shift            +1491.4 ps  +1452.9 ps
-Hold WNS, FF, shift             +11.7 ps    +11.5 ps
-SLVT cells, count and area      1.3%, 1.7%  1.3%, 1.7%
-LVT cells, count and area       3.4%, 4.1%  3.3%, 4.0%
+==============================  ============  ============
+Figure                          Grade         ECO 3
+==============================  ============  ============
+Setup WNS, SS, func             +21.5 ps      +10.1 ps
+Setup WNS, FF, func             +120.9 ps     +120.9 ps
+Hold WNS, FF, func              +11.7 ps      +11.5 ps
+Hold WNS, SS, func              +39.0 ps      +39.0 ps
+Setup WNS, SS, shift            +1491.4 ps    +1452.9 ps
+Hold WNS, FF, shift             +11.7 ps      +11.5 ps
+SLVT cells, count and area      1.3%, 1.7%    1.3%, 1.7%
+LVT cells, count and area       3.4%, 4.1%    3.3%, 4.0%
 RVT cells, count and area       95.4%, 94.3%  95.4%, 94.3%
-Cell leakage, SS                66.4 uW     67.8 uW
-==============================  ==========  ==========
+Cell leakage, SS                66.4 uW       67.8 uW
+==============================  ============  ============
 
 ======================================  ======
 Figure of the stage                     Value

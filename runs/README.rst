@@ -91,6 +91,9 @@ Run    Commit   Stage reached        WNS (ps)    TNS    Hold      Overflow  DRC 
                 (open: frozen M1,
                 tool)
 22     c07bdbe  release 1.5, ECO 3   +19.4       0      +11.5     0         0          3,512
+23     d8ef04d  ECO 2, sign-off      +38.2       0      +12.4     0         0          3,494
+                (open: frozen M1,
+                tool)
 =====  =======  ===================  ==========  =====  ========  ========  =========  ==========
 
 Notes on the table:
@@ -144,7 +147,9 @@ Run 21 is functional ECO 3 on the 1.5 GHz grade (``GRADE=1500 ECO=3``).
 Tries 3 and 4 give the stage's own timer on the routed change, before the
 released try 5, and ran on uncommitted files. Run 22 rebuilt and signed off
 all seven designs from one clean checkout, each to the final DEF of its own
-run, with ECO 2's frozen M1 item still open.
+run, with ECO 2's frozen M1 item still open. Run 23 rebuilt the seven
+designs on an empty build folder to the same DEFs, after a change to the
+documents alone, and tried ECO 2's frozen M1 item again with the same result.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each grade, which the sign-off command's ``record`` check compares

@@ -80,7 +80,7 @@ single row of `signoff/pending`:
   `checks/held_layers_check.py` stands in for it and compares the two GDS
   files layer by layer. They differ only in M2 to M7 and V1 to V6, so the M1,
   M8, M9 and base-layer masks are the base's. Version 1.6d of the sign-off
-  command, tried again in runs 20 and 22, found the same 32 changes.
+  command, tried again in runs 20, 22 and 23, found the same 32 changes.
 
 `make signoff OUTLINE=compact ECO=2` therefore ends in SIGNOFF OPEN with every
 own check passing, and its release bars fail on that item alone. Release 1.4
@@ -110,8 +110,8 @@ The settings of the designs table (`GRADE=1500`, `ECO=1`, `OUTLINE=compact`,
 Stages rerun only when the content of their inputs changes, and `build/` is
 never committed. A design is signed off only when `make signoff` ends in
 SIGNOFF PASS and every own check passes. SIGNOFF OPEN, where all that failed
-is listed in `signoff/pending`, is not a sign-off. In run 22 `make ci` passed
-33 steps in a fresh clone of commit c07bdbe with an empty HOME in 21 minutes
+is listed in `signoff/pending`, is not a sign-off. In run 23 `make ci` passed
+33 steps in a fresh clone of commit d8ef04d with an empty HOME in 33 minutes
 (Feldspar-FTI releases, section 9).
 
 ## Weaknesses
